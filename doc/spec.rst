@@ -1,0 +1,378 @@
+Belluno-CFR specification
+=========================
+
+Belluno-CFR is the crest-factor-reduction engine of one transmit path. It sits
+between the carrier combiner (west) and digital predistortion (east), takes one
+complex sample every 8 cycles of a 1.125 GHz compute clock, runs two
+clip-and-filter iterations on it and hands the result on exactly ``L`` cycles
+later. The radio-unit ASIC places eight copies. The block is closed flat on
+ASAP7 as one level, ``belluno_cfr``, with four ``fakeregfile_128x64``
+coefficient SRAMs.
+
+This document is the plan of the block: function, word lengths, timing,
+settings, resets, clocking and floorplan. The ports and registers are listed in
+:doc:`interface`, and the findings of the plan review in :doc:`design_review`.
+The Python model in ``model/`` implements the arithmetic below bit for bit.
+
+Samples and the slot grid
+-------------------------
+
+A sample is 32 bits, I in bits 15:0 and Q in bits 31:16, each a signed Q1.15
+number. Samples arrive on ``s_axis_tdata`` with ``s_axis_tvalid`` and leave on
+``m_axis_tdata`` with ``m_axis_tvalid``. There is no ``tready``. Both valid
+signals are high for one cycle per sample.
+
+The datapath works on 8-cycle slots. A slot timer at the input counts
+``clk`` cycles modulo 8, and the cycle in which it reads 0 starts a slot. A
+strobe marks that cycle and travels down the pipeline with the slot's data,
+every 8 cycles, whether or not the slot holds a sample. A slot without a sample
+carries a zero sample with its valid bit low. Every register that loads once a
+slot loads on the strobe that reaches it, so each accepted sample sees the same
+latency and the arithmetic of the block is a function of the sequence of slots
+alone.
+
+The block is *empty* in a cycle when every sample accepted before that cycle
+has already been presented on ``m_axis``. An input valid is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition in the cycle the input register holds the valid
+     - Outcome
+   * - compute side not ready (see Resets)
+     - ignored; no error
+   * - block empty
+     - accepted; the slot timer is re-aligned so that this cycle starts a slot
+   * - block not empty, slot timer at 0
+     - accepted
+   * - block not empty, slot timer not at 0
+     - dropped; the sticky grid error (``STATUS.grid_error``) is set
+
+Re-aligning while samples are in flight would shift all of them, and holding an
+off-grid sample until the next slot would cost up to 7 cycles, so an off-grid
+sample is dropped instead. At a re-alignment the strobe sequence sees one slot
+shorter than 8 cycles. The sequence is carried to every unit, including
+iteration 2, so each unit's own slot phase follows it as soon as the strobe
+reaches that unit. No valid sample is in flight at that moment, so no valid
+output is affected.
+
+``m_axis_tdata`` is zero in every cycle in which ``m_axis_tvalid`` is low.
+
+Latency
+~~~~~~~
+
+An accepted sample presented on ``s_axis`` in cycle ``t`` leaves on ``m_axis``
+in cycle ``t + L``, with
+
+    L = 66 + 8 * TAPS    (314 at 31 taps)
+
+``TAPS`` is the filter length, odd, from 15 to 31. The latency is two
+iterations of ``36 + 8 * M`` cycles, where ``M = (TAPS - 1) / 2`` is the
+filters' group delay in slots, plus the input and output port registers. The
+specification's limit is 320 cycles at 31 taps, 16 fewer for every two taps
+removed, so the margin is 6 cycles at every length.
+
+Arithmetic of one iteration
+---------------------------
+
+Each iteration takes samples ``x`` and gives ``y = sat16(x - round15(f))``,
+where ``f`` is the clipping noise of the iteration filtered by both carriers'
+filters. All arithmetic is on integers. A value is written with its scale, so
+``Q1.15`` means integer times 2^-15. ``rne(v, k)`` divides ``v`` by 2^k and
+rounds half to even. Right shifts inside the CORDICs (``>>>``) are arithmetic
+shifts that round towards minus infinity. The word keeps its length there, so
+these are not narrowings. Every narrowing of a stored word uses ``rne``.
+
+Clipper
+~~~~~~~
+
+The clipper takes the iteration's input sample ``(I, Q)`` and gives the
+clipping noise ``(nI, nQ)``, 12-bit signed Q2.10 numbers.
+
+1. Fold. If ``I < 0`` the sample is negated, ``(I, Q) := (-I, -Q)``, and
+   ``fold = 1``. The two values are now 17-bit signed. They are widened to
+   ``x0 = I * 4`` and ``y0 = Q * 4``, 20-bit signed Q3.17.
+2. Vectoring CORDIC, 16 micro-rotations ``i = 0 .. 15`` on 20-bit words::
+
+       if y >= 0:  d[i] = 1;  x, y = x + (y >>> i), y - (x >>> i)
+       else:       d[i] = 0;  x, y = x - (y >>> i), y + (x >>> i)
+
+   ``x`` is then ``K * r`` in Q3.17, with ``K = 1.64676`` and ``r`` the
+   magnitude. The 16 direction bits ``d`` are the phase. Kept this way they need
+   no angle arithmetic and no arctangent table, and replaying them rotates by
+   exactly the angle that the vectoring found.
+3. Compare. The iteration's threshold ``T`` (16-bit unsigned Q1.15) is held as
+   ``KT = rne(T * 215844, 15)``, 19-bit unsigned Q2.17, where 215844 is ``K``
+   in Q1.17. The excess is ``e = x - KT`` if ``x > KT`` and 0 otherwise.
+4. Rotation CORDIC, 16 micro-rotations ``i = 0 .. 15`` from ``(e, 0)``::
+
+       if d[i] == 1:  x, y = x - (y >>> i), y + (x >>> i)
+       else:          x, y = x + (y >>> i), y - (x >>> i)
+
+   The result is ``K^2 * (r - T)`` along the folded sample's direction, below
+   3.9 in magnitude, so 20-bit Q3.17 words hold every step.
+5. Gain correction. ``pI = x * 48334`` and ``pQ = y * 48334``, exact 36-bit
+   products in units of 2^-34. 48334 is ``1/K^2`` in Q0.17.
+6. Rounding and unfold. ``nI = rne(pI, 24)`` and ``nQ = rne(pQ, 24)``, then
+   both are negated if ``fold = 1``. Every noise component lies within 1.42, so
+   Q2.10 holds it without saturation.
+
+A zero sample gives zero noise, since the compare is strict. A threshold of
+0xFFFF (1.99997) lies above every magnitude (at most 1.4143), so it never
+clips.
+
+Tap line and filters
+~~~~~~~~~~~~~~~~~~~~
+
+The tap line holds the last ``TAPS`` noise samples of the iteration, ``t[0]``
+the newest. Each iteration has two filters, one per carrier, with
+conjugate-symmetric coefficients ``h[k] = a[k] + j b[k]`` and
+``h[TAPS-1-k] = a[k] - j b[k]`` for ``k = 0 .. M``. ``a`` and ``b`` are 16-bit
+signed Q1.15. When ``t[0]`` holds the noise of sample ``c + M``, the filters give
+the filtered noise for sample ``c``::
+
+    for p in 0 .. M-1:  sI = t[p].I + t[TAPS-1-p].I   dI = t[p].I - t[TAPS-1-p].I
+                        sQ = t[p].Q + t[TAPS-1-p].Q   dQ = t[p].Q - t[TAPS-1-p].Q
+    for p = M:          sI = t[M].I   sQ = t[M].Q     dI = dQ = 0
+    fI = sum over p of  a[p] * sI - b[p] * dQ
+    fQ = sum over p of  a[p] * sQ + b[p] * dI
+
+The sums and differences are 13-bit Q3.10 and are shared by both carriers. The
+centre pair passes its sample once and ignores ``b[M]``. Products and sums are
+exact: ``fI`` and ``fQ`` are 34-bit signed in units of 2^-25.
+
+Subtractor
+~~~~~~~~~~
+
+With ``f0`` and ``f1`` the two carriers' filtered noise and ``x`` the
+iteration's input sample, delayed to meet them::
+
+    yI = sat16(x.I - rne(f0I + f1I, 10))
+    yQ = sat16(x.Q - rne(f0Q + f1Q, 10))
+
+``sat16`` limits to -32768 .. 32767. ``y`` is the iteration's output, and for
+iteration 2 the block's output.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+Each filter has its own SRAM of 128 words of 64 bits, 16 profiles of 8 words.
+Word ``w`` of profile ``P`` is at SRAM address ``8P + w`` and holds coefficient
+``2w`` in bits 31:0 and ``2w + 1`` in bits 63:32. A coefficient has ``a`` in its
+low 16 bits and ``b`` in its high 16. Below 31 taps the profile holds only
+``M + 1`` coefficients and the rest of its words are never read.
+
+Pipeline
+--------
+
+The filters fold the ``M + 1`` coefficient pairs over the eight cycles of a
+slot. Each carrier has two multiply-accumulate units (MACs) of four 16 x 13
+multipliers. In slot phase ``φ``, MAC ``u`` takes pair ``p = 2φ + u``, so both
+halves of SRAM word ``φ`` are used in one cycle. At 15 taps a carrier has one
+MAC, which takes pair ``φ`` from half ``φ mod 2`` of word ``φ / 2``. Pairs above
+``M`` contribute zero. The block has 32 multipliers at 31 taps.
+
+Cycle numbers below count from the cycle ``a`` in which a sample is presented
+at the iteration's input, and ``W = a + 21 + 8M`` is the first cycle in which
+the tap line holds the noise of sample ``c + M``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Registers hold
+   * - Clipper stage 1, fold
+     - 1
+     - ``a + 1``
+   * - Clipper stages 2 to 9, vectoring, two micro-rotations each
+     - 8
+     - ``a + 9``
+   * - Clipper stage 10, compare and excess
+     - 1
+     - ``a + 10``
+   * - Clipper stages 11 to 18, rotation, two micro-rotations each
+     - 8
+     - ``a + 18``
+   * - Clipper stage 19, gain correction products
+     - 1
+     - ``a + 19``
+   * - Clipper stage 20, rounding and unfold
+     - 1
+     - ``a + 20``
+   * - Tap line
+     - 1
+     - ``a + 21``
+   * - Group delay of the filters
+     - ``8M``
+     - ``W = a + 21 + 8M``
+   * - Pre-add and coefficient registers, phase ``φ``
+     - 
+     - ``W + 1 + φ``
+   * - Multiply (product in carry-save form), phase ``φ``
+     - 
+     - ``W + 2 + φ``
+   * - Accumulate, phase ``φ``
+     - 
+     - ``W + 3 + φ``, final at ``W + 10``
+   * - Filter output (both MACs summed, carry-save merged)
+     - 12 after ``W``
+     - ``W + 12``
+   * - Subtractor: carrier sum, rounding, subtraction and saturation
+     - 3
+     - ``W + 15 = a + 36 + 8M``
+
+The SRAM read for phase ``φ`` is addressed in cycle ``W - 1 + φ`` and its data
+is registered before it fans out. The read address therefore runs two cycles
+ahead of the pre-add that uses it. The address register takes each carrier's
+profile select when it takes phase 0, so one output never mixes two profiles.
+The accumulators are cleared by loading phase 0's products in place of the
+sum. The delay line carries the iteration's input sample and valid bit to the
+subtractor with the same ``36 + 8M`` cycles.
+
+The observation capture bus passes through on its own, with two registers,
+so ``obs_out`` equals ``obs_in`` delayed by exactly 2 cycles.
+
+Settings
+--------
+
+Software writes thresholds and profile selects into staging registers on
+``hclk`` and then commits them. A commit copies the staging registers into a
+committed set (``ACTIVE_*``), computes ``KT`` for both thresholds, and sends the
+set to the compute side with a four-phase request and acknowledge handshake
+through two-flop synchronizers. The committed set is held stable from the
+request until the acknowledge has returned to zero, so the compute side can take
+it in any cycle.
+
+1. Fabric side, with the handshake idle: committed set written, ``req`` raised
+   in the next ``hclk`` cycle.
+2. Compute side: ``req`` seen through two ``clk`` flops. In the next cycle both
+   iterations take the set (both ``KT`` values and both profile selects), and a
+   counter starts.
+3. Compute side: 16 cycles later ``ack`` rises. By then every filter has
+   started a window with the new profile, since a window starts at least every
+   8 cycles.
+4. Fabric side: ``ack`` seen through two ``hclk`` flops, ``req`` falls.
+   The compute side drops ``ack`` when it sees ``req`` low, and the handshake
+   is idle again once the fabric side sees ``ack`` low.
+
+``STATUS.busy`` is high from the commit until the handshake is idle again. It
+reads 0 at most 16 ``hclk`` cycles after a commit made while idle, and a
+profile that was deselected by that commit is then idle and may be rewritten.
+
+A threshold applies from the first sample that reaches the compare (clipper
+stage 10) after the set is taken. A profile applies from the first window whose
+address register takes phase 0 after it. Iteration 1 and iteration 2 take the
+set in the same cycle, so for up to one iteration's latency a sample can meet
+the old set in iteration 1 and the new set in iteration 2.
+
+A commit made while the handshake is busy is remembered, and a new transfer
+starts from the staging registers as they are once the handshake is idle. Many
+commits while busy give one further transfer. Software that needs to know when
+its values are in use polls ``STATUS.busy``.
+
+The defaults are thresholds of 0xFFFF and profile 0 for both carriers. With
+them the block passes samples through unchanged, with the same latency.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain, each
+active low. Either can be asserted alone.
+
+Compute reset
+~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously into a reset synchronizer, whose output is
+released two ``clk`` edges after ``rst_n`` rises. Two further plain flops then
+drive every synchronous reset and every clock-gate enable of the compute
+domain, so both edges of the internal reset are synchronous to ``clk``. The
+internal reset is asserted from the third ``clk`` edge after ``rst_n`` falls and
+released at the fourth edge after ``rst_n`` rises. ``test_mode`` bypasses the
+synchronizer.
+
+During the internal reset every valid bit, strobe, counter, tap line and the
+grid error are cleared, ``m_axis_tvalid`` and ``obs_out_valid`` are low, and the
+compute side's settings return to the defaults. Samples presented before the
+reset never leave the block. After the reset the compute side asks the fabric
+side for the committed set (a level ``need`` through two ``hclk`` flops). The
+fabric side answers with a transfer of the committed set, unchanged. Until the
+compute side has taken that set it ignores ``s_axis_tvalid``. The observation
+bus is blocked only during the reset itself. ``STATUS.ready`` shows, through a
+synchronizer, that the compute side has taken a set since its last reset. With
+the stated clocks the first sample is accepted at most 32 ``clk`` cycles after
+``rst_n`` rises: 4 for the reset, up to 4 ``hclk`` cycles for ``need`` and the
+request, and 3 for the request's synchronizer.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is sampled as a synchronous reset on ``hclk``, since AHB-Lite
+releases it in step with that clock. The AHB-Lite slave therefore takes a
+transfer in the first cycle after the reset ends. During the reset the slave
+drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` zero, takes no
+transfer, and holds every SRAM write enable off.
+
+The reset returns the staging registers to the defaults and clears a
+remembered commit and the handshake's request. It leaves the committed set as
+it was, because the compute side may be taking it at that moment. Four
+``hclk`` cycles after the reset ends, and once the handshake is idle, the fabric
+side commits the staging registers once by itself. Unless software has written
+them by then, the filters use the defaults from about 6 ``hclk`` cycles after
+the reset ends, and ``ACTIVE_*`` read back what they use. Until that transfer
+is taken the compute side keeps its previous set.
+
+Clocks and test
+---------------
+
+``clk`` (889 ps) reaches the datapath, the SRAMs' read side and the observation
+pipeline. ``hclk`` (4 ns, asynchronous to ``clk``) reaches the AHB-Lite slave,
+the staging and committed registers and the SRAMs' write side. The SRAMs are
+the only path between the domains besides the settings handshake and the status
+synchronizers. In the ``shift`` mode both clocks run at 10 ns with ``scan_en``
+and ``test_mode`` high.
+
+Registers that load once a slot (clipper stages, tap lines, delay lines,
+compute-side settings) sit behind clock gates, enabled by the strobe that
+travels with their data or by the take of a set, each enable OR-ed with the
+internal reset so that a reset reaches them. Registers on port paths (the
+stream input and output registers, both observation banks and the AHB-Lite
+slave) stay on ungated branches. The MAC stages and coefficient registers run
+every cycle.
+
+The design is fully scanned. Scan flops replace plain ones after the floorplan,
+and the chains are stitched by location after the first global placement. Chain
+0 holds the ``hclk`` domain and chains 1 to 7 the ``clk`` domain. The scan ports
+stand in the RTL from the start with ``scan_out`` tied low. ASAP7 scan flops
+have no asynchronous reset, so the datapath uses synchronous resets and only
+the reset synchronizer's flops stay off the chains.
+
+The slot phase, the accumulator clear, the registered SRAM data and the pre-add
+outputs each reach every MAC of both carriers. The RTL keeps one copy of each,
+and the physical flow clones them from placed timing so that no datapath
+register drives more than 24 loads.
+
+Floorplan
+---------
+
+The data flows from west to east. Iteration 1 fills the west half of the core
+and iteration 2 the east half. In each half the clipper sits at the west end,
+the tap line and delay line run east along the middle, carrier 0's MACs lie
+north of them and carrier 1's south, and the subtractor sits at the east end.
+Each SRAM stands flush against the north (carrier 0) or south (carrier 1) core
+edge just east of its iteration's clipper, with its pin edge facing east into
+its MAC array, and keeps a 2 um halo.
+
+The observation bus enters on the north edge and leaves on the south edge in a
+band about 30 um wide, centred on the boundary between the iterations, where
+only the stream between the iterations crosses it. Its first register bank
+sits near the north edge and its second near the south edge. The west edge
+carries the input stream at its middle, AHB-Lite north of it, and clocks,
+resets and test ports south of it. The east edge carries the output stream.
+
+The outline is a rectangle of 1.6:1, long side east-west, sized for 54%
+utilization from the first synthesis with every flop counted as a scan flop.
+Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5
+and M6, and M8 and M9 straps that bring the supply in from above. The static
+drop stays within 3% of each rail, with each SRAM's power taken from its
+Liberty view.
