@@ -167,13 +167,15 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
      - ``COMMIT``
      - WO
      - 0
-     - bit 0 commits the staging registers, bit 1 clears ``grid_error`` when the
-       set is taken; reads 0
+     - bit 0 commits the staging registers; bit 1, written together with bit
+       0, clears ``grid_error`` when the set is taken, and alone does nothing;
+       reads 0
    * - 0x014
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy``, bit 1 ``ready``, bit 2 ``grid_error``
+     - bit 0 ``busy``, bit 1 ``ready``, bit 2 ``grid_error``; ``busy`` reads 1
+       after a fabric reset until the automatic commit has been taken
    * - 0x018
      - ``ACTIVE_THRESH1``
      - RO

@@ -32,7 +32,8 @@ latency and the arithmetic of the block is a function of the sequence of slots
 alone.
 
 The block is *empty* in a cycle when every sample accepted before that cycle
-has already been presented on ``m_axis``. An input valid is handled as follows.
+has been presented on ``m_axis`` in that cycle or earlier. The cycle in which
+the last sample leaves therefore already counts as empty. An input valid is handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +288,10 @@ Compute reset
 released two ``clk`` edges after ``rst_n`` rises. Two further plain flops then
 drive every synchronous reset and every clock-gate enable of the compute
 domain, so both edges of the internal reset are synchronous to ``clk``. The
-internal reset is asserted from the third ``clk`` edge after ``rst_n`` falls and
-released at the fourth edge after ``rst_n`` rises. ``test_mode`` bypasses the
-synchronizer.
+internal reset is high after the second ``clk`` edge following the fall of
+``rst_n``, so registers are first cleared at the third edge, and it is low
+after the fourth edge following the rise of ``rst_n``. ``test_mode`` bypasses
+the synchronizer.
 
 During the internal reset every valid bit, strobe, counter, tap line and the
 grid error are cleared, ``m_axis_tvalid`` and ``obs_out_valid`` are low, and the
@@ -300,9 +302,11 @@ fabric side answers with a transfer of the committed set, unchanged. Until the
 compute side has taken that set it ignores ``s_axis_tvalid``. The observation
 bus is blocked only during the reset itself. ``STATUS.ready`` shows, through a
 synchronizer, that the compute side has taken a set since its last reset. With
-the stated clocks the first sample is accepted at most 32 ``clk`` cycles after
-``rst_n`` rises: 4 for the reset, up to 4 ``hclk`` cycles for ``need`` and the
-request, and 3 for the request's synchronizer.
+the stated clocks, and with the handshake idle, the first sample is accepted
+at most 32 ``clk`` cycles after ``rst_n`` rises: 4 for the reset, up to 4
+``hclk`` cycles for ``need`` and the request, and 3 for the request's
+synchronizer. If a transfer is already running, the reload follows it, which
+adds up to 16 ``hclk`` cycles.
 
 Fabric reset
 ~~~~~~~~~~~~
