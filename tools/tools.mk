@@ -1,0 +1,27 @@
+# Command lines of synthesis, layout and equivalence
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQUIV_WALL ?= 1800
+
+# Layout
+# flow/stages.mk runs each stage's Tcl script as $(PNR) SCRIPT.
+PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Synthesis
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence
+$(EQUIV_DIR)/synth/passed: $(SYNTH_NETLIST) tools/equiv.sh
+	rm -f $@
+	mkdir -p $(@D)
+	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh $< $(@D) 2>&1 | tee $(@D).log
+	touch $@
+
+$(EQUIV_DIR)/place/passed: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh
+	rm -f $@
+	mkdir -p $(@D)
+	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh $< $(@D) scan 2>&1 | tee $(@D).log
+	touch $@
