@@ -1,0 +1,58 @@
+# Belluno-CFR build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TAPS ?= 31
+THREADS ?= 4
+BUILD ?= build
+
+# Sources and constraints
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILE := constraints/func.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVORS ?= L SL
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+export TAPS THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE PLATFORM_DIR VT_FLAVORS
+export SLOW_LIBS MACRO_LIB TECH_LEF CELL_LEFS MACRO_LEF
+
+# Results
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/belluno_cfr.v
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: all synth equiv equiv-place bench clean
+all: equiv
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/synth/passed
+
+equiv-place: $(EQUIV_DIR)/place/passed
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Simulation
+include tools/sim.mk
+
+# Layout, floorplan to placement
+include flow/stages.mk
+
+# Tool command lines, after the stages that name their results
+include tools/tools.mk
