@@ -1,0 +1,86 @@
+# Layout stages, from the synthesized netlist to detailed placement
+
+PNR ?= openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD ?= openroad
+PYTHON ?= python3
+PLACE_DENSITY ?= 0.65
+
+FLOW_DIR := flow
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PDN_DIR := $(BUILD)/pdn
+SCAN_SWAP_DIR := $(BUILD)/scan_swap
+GLOBAL_PLACE_DIR := $(BUILD)/global_place
+PLACE_DIR := $(BUILD)/place
+PLACE_DEF := $(PLACE_DIR)/belluno_cfr.def
+PLACE_NETLIST := $(PLACE_DIR)/belluno_cfr.v
+CHAINS := $(PLACE_DIR)/chains.txt
+
+STAGE_ENV = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
+	PLACE_DENSITY=$(PLACE_DENSITY) CHAINS=$(CHAINS)
+
+.PHONY: floorplan pdn scan_swap global_place place layout_image check_floorplan \
+	check_floorplan_bad
+floorplan: $(FLOORPLAN_DIR)/belluno_cfr.odb
+pdn: $(PDN_DIR)/belluno_cfr.odb
+scan_swap: $(SCAN_SWAP_DIR)/belluno_cfr.odb
+global_place: $(GLOBAL_PLACE_DIR)/belluno_cfr.odb
+place: $(PLACE_DIR)/belluno_cfr.odb
+layout_image: $(PLACE_DIR)/layout.png
+
+# Floorplan
+$(FLOORPLAN_DIR)/belluno_cfr.odb: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/floorplan.py \
+		$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/common.tcl
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST) \
+		--lef $(CELL_LEFS) $(MACRO_LEF) --out $(@D)
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+# Power grid
+$(PDN_DIR)/belluno_cfr.odb: $(FLOORPLAN_DIR)/belluno_cfr.odb $(FLOW_DIR)/pdn.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+# Scan flop swap
+$(SCAN_SWAP_DIR)/belluno_cfr.odb: $(PDN_DIR)/belluno_cfr.odb $(FLOW_DIR)/scan_swap.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/scan_swap.tcl 2>&1 | tee $(@D)/scan_swap.log
+
+# Global placement and scan chain order
+$(GLOBAL_PLACE_DIR)/belluno_cfr.odb: $(SCAN_SWAP_DIR)/belluno_cfr.odb $(FLOW_DIR)/global_place.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(@D)/global_place.log
+
+$(CHAINS): $(GLOBAL_PLACE_DIR)/belluno_cfr.odb $(FLOW_DIR)/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/scan_chains.py --flops $(GLOBAL_PLACE_DIR)/flops.tsv --out $@
+
+# Stitching, repair and detailed placement
+$(PLACE_DIR)/belluno_cfr.odb: $(CHAINS) $(FLOW_DIR)/place.tcl
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/place.tcl 2>&1 | tee $(@D)/place.log
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/belluno_cfr.odb
+
+$(PLACE_DIR)/layout.png: $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash \
+		$(FLOW_DIR)/layout_image.tcl 2>&1 | tee $(@D)/layout_image.log
+
+# Floorplan and scan check
+check_floorplan: $(PLACE_DEF) $(CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --chains $(CHAINS) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --outline $(FLOORPLAN_DIR)/outline.json \
+		--flow $(FLOW_DIR)
+
+# The check must fail on a layout with known faults
+BAD_CASE := tests/cases/check_floorplan_bad
+check_floorplan_bad:
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_floorplan.py --def $(BAD_CASE)/placed.def --chains $(BAD_CASE)/chains.txt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow $(FLOW_DIR) > $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  u_iter1.u_bank1.u_ram.u_macro orientation N" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  u_iter2.u_bank0.u_ram.u_macro flush with the north" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  1 cells inside an SRAM" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  1 stream out pins on the east edge" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  observation in pins from" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  chains 1 to 7 hold clk flops alone, balanced" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  chain 1: 3 flops stitched" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  1 plain flops outside the reset synchronizer" $(BUILD)/check_floorplan_bad.log
