@@ -58,6 +58,9 @@ reaches that unit. No valid sample is in flight at that moment, so no valid
 output is affected.
 
 ``m_axis_tdata`` is zero in every cycle in which ``m_axis_tvalid`` is low.
+Each iteration masks the sample of an empty slot to zero at its input, so an
+empty slot enters iteration 2 as a zero sample whatever iteration 1 computed
+for it.
 
 Latency
 ~~~~~~~
@@ -262,14 +265,19 @@ reads 0 at most 16 ``hclk`` cycles after a commit made while idle, and a
 profile that was deselected by that commit is then idle and may be rewritten.
 
 A threshold applies from the first sample that reaches the compare (clipper
-stage 10) after the set is taken. A profile applies from the first window whose
+stage 10) after the set is taken. An output also carries the filtered noise of
+its ``M`` neighbours on either side, in both iterations, so outputs near a
+change mix noise clipped under the old and the new thresholds. Every sample
+presented at least ``16M + 8`` cycles (248 at 31 taps) after the take is
+processed with the new thresholds alone. A profile applies from the first window whose
 address register takes phase 0 after it. Iteration 1 and iteration 2 take the
 set in the same cycle, so for up to one iteration's latency a sample can meet
 the old set in iteration 1 and the new set in iteration 2.
 
 A commit made while the handshake is busy is remembered, and a new transfer
 starts from the staging registers as they are once the handshake is idle. Many
-commits while busy give one further transfer. Software that needs to know when
+commits while busy give one further transfer, so ``busy`` reads 0 at most 32
+``hclk`` cycles after the last of them. Software that needs to know when
 its values are in use polls ``STATUS.busy``.
 
 The defaults are thresholds of 0xFFFF and profile 0 for both carriers. With
@@ -296,8 +304,10 @@ the synchronizer.
 During the internal reset every valid bit, strobe, counter, tap line and the
 grid error are cleared, ``m_axis_tvalid`` and ``obs_out_valid`` are low, and the
 compute side's settings return to the defaults. Samples presented before the
-reset never leave the block. After the reset the compute side asks the fabric
-side for the committed set (a level ``need`` through two ``hclk`` flops). The
+reset never leave the block. The compute side asks the fabric side for the
+committed set with a level ``need``, which rises with the internal reset and
+reaches the fabric side through two ``hclk`` flops, so the transfer may already
+be under way when the reset ends. The
 fabric side answers with a transfer of the committed set, unchanged. Until the
 compute side has taken that set it ignores ``s_axis_tvalid``. The observation
 bus is blocked only during the reset itself. ``STATUS.ready`` shows, through a
@@ -313,18 +323,23 @@ Fabric reset
 
 ``hresetn`` is sampled as a synchronous reset on ``hclk``, since AHB-Lite
 releases it in step with that clock. The AHB-Lite slave therefore takes a
-transfer in the first cycle after the reset ends. During the reset the slave
-drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` zero, takes no
-transfer, and holds every SRAM write enable off.
+transfer in the first cycle after the reset ends. From the first ``hclk``
+edge of the reset the slave drives ``hreadyout`` high, ``hresp`` OKAY and
+``hrdata`` zero, and it takes no transfer and holds every SRAM write enable off
+while ``hresetn`` is low. The bus outputs come from registers alone, so that no
+path runs from ``hresetn`` straight to an output.
 
 The reset returns the staging registers to the defaults and clears a
 remembered commit and the handshake's request. It leaves the committed set as
-it was, because the compute side may be taking it at that moment. Four
-``hclk`` cycles after the reset ends, and once the handshake is idle, the fabric
-side commits the staging registers once by itself. Unless software has written
-them by then, the filters use the defaults from about 6 ``hclk`` cycles after
-the reset ends, and ``ACTIVE_*`` read back what they use. Until that transfer
-is taken the compute side keeps its previous set.
+it was, because the compute side may be taking it at that moment. The fabric
+side then commits the staging registers once by itself, at the fourth ``hclk``
+edge after the reset ends if the handshake is idle, or as soon as it is idle.
+Unless software has written the staging registers by then, the compute side
+takes the defaults within 8 ``hclk`` cycles of the reset's end when the
+handshake was idle, and within 24 when a transfer was in flight, and
+``ACTIVE_*`` read back what it uses. Until that transfer is taken the compute
+side keeps its previous set. The output becomes the input exactly for every
+sample presented at least ``16M + 8`` cycles after the take.
 
 Clocks and test
 ---------------

@@ -159,10 +159,13 @@ module cfr_ahb_regs #(
         endcase
     end
 
-    // Bus outputs, forced to idle values while hresetn is low
-    assign hrdata    = (hresetn & data_read) ? read_value : 32'd0;
-    assign hreadyout = ~(hresetn & error_first_q);
-    assign hresp     = hresetn & (error_first_q | error_second_q);
+    // Bus outputs from registered state alone. Gating them with hresetn would
+    // put the port-to-port path hresetn to hresp inside two port budgets that
+    // together exceed the hclk period; the synchronous reset clears the state
+    // at the first edge of the reset instead.
+    assign hrdata    = data_read ? read_value : 32'd0;
+    assign hreadyout = ~error_first_q;
+    assign hresp     = error_first_q | error_second_q;
 
     // Coefficient write port
     logic write_allowed;
