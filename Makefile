@@ -56,3 +56,6 @@ include flow/stages.mk
 
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
+
+# Checks of our own
+include scripts/checks.mk
