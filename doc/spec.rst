@@ -391,7 +391,9 @@ resets and test ports south of it. The east edge carries the output stream.
 
 The outline is a rectangle of 1.6:1, long side east-west, sized for 54%
 utilization from the first synthesis with every flop counted as a scan flop.
-Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5
+Cells are LVT, with SLVT on critical paths for at most 35% of the cell
+count. After placement no datapath register drives more than 24 loads. Signals
+route on M1 to M7. The power grid has M1 and M2 rails, straps on M5
 and M6, and M8 and M9 straps that bring the supply in from above. The static
 drop stays within 3% of each rail, with each SRAM's power taken from its
 Liberty view.

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and worked concrete cases through it. A
+second review of the plan later added the cases S1 to S5. The table keeps
+each fault that was shown with a failing case, what the plan does about it,
+and the testbench run (``+test=NAME``) or layout run that covers it. The runs
+are described in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Clock gates enabled by one slot strobe move a sample one clipper stage
+       per slot, so the clipper takes 160 cycles and the block about 592.
+     - high
+     - Each gated register loads on the strobe that travels with its own
+       data, so the clipper advances one stage per cycle.
+     - ``workload`` (latency of every sample, ``FIGURE latency_cycles``)
+   * - R2
+     - The coefficient read takes two cycles, so an address of
+       {profile, phase} pairs the wrong taps and coefficients, and a profile
+       switch at the slot boundary mixes two profiles in one output.
+     - high
+     - The read address runs two cycles ahead of the pre-add, and the address
+       register takes the profile select with phase 0 of each window.
+     - ``profile`` (switch in mid-traffic, every output equal to the old or
+       the new profile's, one switch; impulse with distinct coefficients)
+   * - R3
+     - At 31 taps the centre tap pairs with itself, and a plain pre-add gives
+       ``2 a15 x15``.
+     - high
+     - The centre pair passes its sample once, with a zero difference, and
+       ``b`` of the centre coefficient is ignored.
+     - ``profile`` (impulse response at 31 taps); the model's unit tests
+   * - R4
+     - The vectoring output is ``K r``, so ``|x| = 0.5`` clips against
+       ``T = 0.7``.
+     - medium
+     - ``K r`` is compared with ``K T``, computed when a set is committed,
+       and the excess is corrected by ``1/K^2`` after the rotation.
+     - ``threshold`` (magnitudes just below and above each threshold)
+   * - R5
+     - Sixteen micro-rotations converge only within about 100 degrees, so
+       (-0.5, 0.1) escapes the clip.
+     - medium
+     - Samples with negative I are folded into the right half-plane and the
+       noise is negated again at the end.
+     - ``threshold`` (phase sweep over four quadrants)
+   * - R6
+     - A valid off the grid restarts the slot timer while samples are in
+       flight and shifts them by up to 7 cycles.
+     - high
+     - The grid re-aligns only when the block is empty. An off-grid valid
+       with samples in flight is dropped and sets ``grid_error``.
+     - ``grid`` (pause and resume off the grid in mid-traffic)
+   * - R7
+     - A transfer in the first cycle after ``hresetn`` rises is lost while a
+       reset synchronizer still holds the slave.
+     - high
+     - The fabric domain takes ``hresetn`` directly as a synchronous reset.
+     - ``ahb`` and ``fabric_reset`` (a write and a read in the first cycle
+       after the reset)
+   * - R8
+     - After a compute reset the first samples are processed with the
+       default settings while the reload crosses the clocks.
+     - medium
+     - The input accepts no valid until the compute side has taken the
+       reloaded set, within a stated bound.
+     - ``compute_reset``
+   * - R9
+     - After a fabric reset alone, software reads profile 0 while the filters
+       still run another, and rewriting that "idle" profile corrupts the
+       output.
+     - medium
+     - After a fabric reset the fabric side commits its staging registers,
+       which hold the defaults, once by itself.
+     - ``fabric_reset`` (the output becomes the input within the stated time)
+   * - R10
+     - Synchronous resets never reach gated registers, so old samples come out
+       as valid after a short reset.
+     - medium
+     - The internal reset is OR-ed into every clock gate's enable.
+     - ``compute_reset`` (a one-cycle and a long reset in mid-traffic)
+   * - R11
+     - Port registers on gated branches break the sign-off rule on port
+       register skew.
+     - medium
+     - Port registers stay on ungated branches.
+     - Layout run: the sign-off clocks check in both modes (not run yet)
+   * - R12
+     - The locked cell figure is twice the estimate, so synthesis might reach
+       150,000 cells.
+     - high as reported
+     - Not adopted. The figure is a ceiling on synthesis variation. The size
+       is set by ``TAPS``, chosen from the first synthesis.
+     - Run record of the first synthesis in ``runs/``
+   * - R13
+     - A 16 x 13 multiply with its final add is about 60 ps short at SS in
+       LVT.
+     - medium
+     - The product stays in carry-save form across its register and the final
+       add merges into the accumulate stage.
+     - Placed timing at SS in ``runs/``
+   * - R14
+     - Scan flops left out of the sizing put the 54% outline near 58%.
+     - medium
+     - The outline is sized from the first synthesis with its flops counted as
+       scan flops.
+     - The floorplan check on the placed, scan-inserted design
+   * - R15
+     - The SRAM's power would be counted twice if 1.5 mW were added to its
+       Liberty figure.
+     - medium
+     - No macro power is added. The drop analysis takes the Liberty figure,
+       which is above the 1.5 mW that the requirements assume.
+     - Sign-off power and drop checks (not run yet)
+   * - S1
+     - Tap and delay lines clocked only by valid stop in empty slots, so later
+       samples meet the wrong noise, and samples left in the delay line come
+       out with the next burst.
+     - high
+     - Every once-a-slot register loads on the slot strobe, which runs every 8
+       cycles with or without a sample, and an empty slot carries a zero
+       sample.
+     - ``grid`` (single slots left out, and a stream that stops and restarts)
+   * - S2
+     - Iteration 2's timer, aligned only while the whole block is empty, keeps
+       its old phase after the input phase changes between bursts.
+     - high
+     - No unit keeps a timer of its own. The strobe travels with the data, so
+       iteration 2 follows a re-alignment once the new strobes reach it.
+     - ``grid`` (restart at another phase after the block empties)
+   * - S3
+     - ``rst_n`` asserted just before a clock edge reaches synchronous resets
+       and clock-gate enables inside their setup window.
+     - medium
+     - Two plain flops after the reset synchronizer drive every synchronous
+       reset and gate enable, so both edges are synchronous.
+     - ``compute_reset``; the sign-off crossings and timing checks (not run
+       yet)
+   * - S4
+     - A commit made while another is in flight has no defined outcome, and
+       software cannot tell when a deselected profile is idle.
+     - medium
+     - A commit during a transfer is remembered and sent from the staging
+       registers once the handshake is idle. ``STATUS.busy`` stays high until
+       both iterations use the set.
+     - ``settings``
+   * - S5
+     - A fabric reset during a transfer changes the committed set while the
+       compute side takes it, which can select a profile nobody chose.
+     - medium
+     - The committed set has no reset. The automatic commit after a fabric
+       reset waits until any earlier request must have been taken.
+     - ``fabric_reset`` (reset during a transfer)
+
+The two iterations take a new set in the same cycle, but a sample already in
+flight can have met the old set in iteration 1 and meets the new one in
+iteration 2. The specification states this, and the testbench does not
+compare samples in that window against a single set.

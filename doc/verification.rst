@@ -1,0 +1,102 @@
+Verification
+============
+
+The design is checked against a Python model of the specification
+(``model/cfr_model.py``). The model is bit-exact for the arithmetic of both
+iterations and also follows the slot grid, so it predicts which input valids
+are accepted, ignored or dropped and in which cycle each output appears. Its
+generator (``model/gen_cases.py``) writes the stimulus and the expected outputs
+of every testbench run into ``tests/cases/``, from fixed seeds. The generated
+files say so in their first line and are never edited by hand.
+
+The model has unit tests of its own (``make model-test``): ties of the
+rounding in both directions, an impulse that reproduces the coefficients with
+the centre tap once, the quadrant fold, magnitudes just below and above a
+threshold, and ``K*T``.
+
+Testbench
+---------
+
+``tb/cfr_tb.sv`` drives the ports of ``belluno_cfr`` only. It programs the
+block through AHB-Lite, streams the model's samples, compares every output
+with the model bit for bit, and checks that each output leaves exactly ``L``
+cycles after its input. It also checks the observation bus in every cycle of
+every run. A watchdog ends a run that hangs. Each run ends with ``BENCH PASS``
+or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - 3000 samples of a two-carrier signal whose peaks clip, at thresholds of
+       0.6 and 0.65 with band-pass profiles, observation traffic alongside and
+       coefficient writes into an idle profile. It prints the measured
+       ``cycles_per_sample``, ``latency_cycles`` and ``taps`` and gives the
+       activity for power.
+   * - ``profile``
+     - Two profile switches in mid-traffic, where every output must equal the
+       old or the new profile's value and switch exactly once, and an impulse
+       through each SRAM's profile of distinct coefficients.
+   * - ``threshold``
+     - Magnitudes just below, just above and clearly above each threshold in 12
+       directions, a sweep over all four quadrants, (-0.5, 0.1) and saturation.
+   * - ``grid``
+     - Off-grid valids while samples are in flight, a pause and an off-grid
+       resume, a restart at another phase right after the block empties, and
+       single and double empty slots.
+   * - ``ahb``
+     - Every register, every error response, IDLE, BUSY and SEQ transfers,
+       ``hready`` held low by another slave, a write then a read of the same
+       address back to back, and a transfer in the first cycle after
+       ``hresetn``.
+   * - ``compute_reset``
+     - A one-cycle and a 40-cycle compute reset in mid-traffic with input
+       presented at once; the reloaded set is checked against the model.
+   * - ``fabric_reset``
+     - A fabric reset alone in mid-traffic leading to pass-through, and one
+       during a settings transfer with a write in the first cycle after it.
+   * - ``settings``
+     - A commit while a transfer is in flight, a commit during the reload after
+       a compute reset, and the clear of ``grid_error``.
+
+Where the specification leaves the order free, the testbench does not compare
+a single set. This is the case for samples that meet a new set in one
+iteration and the old one in the other, and for the outputs within
+``16M + 8`` cycles of a threshold change.
+
+All eight runs pass in Verilator (``make bench``) and in the simulator
+(``make bench-poppy``), and the sign-off command's bench check passes on them.
+The runs take about 1.2 s together in Verilator. A deliberately wrong model
+(centre tap twice, no gain in the compare, rounding down in the subtractor,
+tap line stopped in empty slots) was used once to generate vectors, and each
+made the runs fail.
+
+Checks of our own
+-----------------
+
+These cover what the sign-off command does not measure. Each was seen to fail
+once on a deliberately bad input in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``check_scan_shift``
+     - A pattern shifted through each of the eight chains of the scan-inserted
+       netlist comes out at its ``scan_out``, inverted once per flop.
+   * - ``check_reset_x``
+     - In a four-state simulation from an unknown state, no control output
+       is unknown after either reset.
+   * - ``check_slvt_share``
+     - SLVT cells are at most 35% of the cells, fill and taps not counted.
+   * - ``check_floorplan``
+     - The placed design keeps to the outline, utilization, keep-outs, pin
+       sides, macro orientation, scan chains and routing layers.
+   * - ``clock_tree_report``
+     - Insertion delay and skew of each clock at SS and FF. A report only.
+
+The design is closed flat as one level, so there is no timing across a
+hierarchy to check.
