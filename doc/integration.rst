@@ -23,6 +23,16 @@ fabric side. ``hresetn`` must be asserted and released in step with ``hclk``,
 as AHB-Lite requires. Either reset can be applied alone, and the specification
 (section Resets) states what each does.
 
+Power
+-----
+
+The supply enters from above on the block's M9 straps, which run north-south
+at a pitch of 10.8 um and are the block's supply pins. The parent grid must
+reach every M9 strap at least every 26 um along its length. With that feed the
+block's own static drop was estimated at about 1.4% per rail on the placed
+design, and feeding the straps only at their ends gave 4.5%. The derivation is
+in :doc:`power`.
+
 Port timing
 -----------
 

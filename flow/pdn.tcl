@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
@@ -28,12 +28,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # The SRAMs carry VDD and VSS as M4 bars across their full width, which the
-# M5 straps over each macro pick up.
+# M5 straps over each macro pick up and take straight up to M8.
+# The grid's halo is 1 um, inside the 2 um placement halo, so that the core
+# straps still reach the last rail beside each macro. With 2 um they stop
+# short of it, and at the 5.4 um strap pitch that rail gets no via.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-    -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+    -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD

@@ -18,7 +18,7 @@ CHAINS := $(PLACE_DIR)/chains.txt
 STAGE_ENV = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
 	PLACE_DENSITY=$(PLACE_DENSITY) CHAINS=$(CHAINS)
 
-.PHONY: floorplan pdn scan_swap global_place place layout_image check_floorplan \
+.PHONY: floorplan pdn scan_swap global_place place layout_image check_floorplan pdn_drop \
 	check_floorplan_bad
 floorplan: $(FLOORPLAN_DIR)/belluno_cfr.odb
 pdn: $(PDN_DIR)/belluno_cfr.odb
@@ -84,3 +84,7 @@ check_floorplan_bad:
 	grep -q "^FAIL  chains 1 to 7 hold clk flops alone, balanced" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  chain 1: 3 flops stitched" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  1 plain flops outside the reset synchronizer" $(BUILD)/check_floorplan_bad.log
+
+# Static drop on the placed design, before sign-off's own check
+pdn_drop: $(PLACE_DIR)/belluno_cfr.odb $(FLOW_DIR)/pdn_drop.tcl
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/pdn_drop.tcl 2>&1 | tee $(BUILD)/pdn_drop.log
