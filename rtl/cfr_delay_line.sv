@@ -15,8 +15,8 @@ module cfr_delay_line #(
     output logic [31:0] out_data
 );
 
-    // The last entry takes a sample 8 * (M + 4) + 1 cycles after it arrived,
-    // which with the strobe's own cycle makes the 33 + 8M of the pipeline.
+    // With a strobe every 8 cycles the last entry holds a sample from
+    // 8 * (M + 4) + 1 = 33 + 8M cycles after it was presented.
     localparam int M = (TAPS - 1) / 2;
     localparam int DEPTH = M + 5;
 

@@ -31,7 +31,6 @@ module cfr_filter_bank #(
     localparam int MACS = (TAPS <= 15) ? 1 : 2;
     localparam int PRODUCT_WIDTH = 29;
     localparam int ACC_WIDTH = 34;
-    localparam longint PRODUCT_BIAS = (64'sd1 <<< 28) - (64'sd1 <<< 15) - (64'sd1 <<< 12);
 
     typedef struct packed {
         logic [PRODUCT_WIDTH-1:0] carry;
@@ -64,12 +63,15 @@ module cfr_filter_bank #(
 
     // Baugh-Wooley 16 x 13 multiply, reduced to two vectors. Leaving out the
     // usual correction constant makes sum + carry equal the product plus
-    // PRODUCT_BIAS exactly, as an integer in 0 .. 2^29 - 1. No carry is lost
-    // at the top of the 29-bit vectors, so the accumulate stage removes the
-    // bias with a constant instead of sign-extending a carry-save pair.
+    // 2^28 - 2^15 - 2^12 exactly, as an integer in 0 .. 2^29 - 1. No carry is lost
+    // at the top of the 29-bit vectors, and the accumulate stage cancels the
+    // biases by subtracting one product from another. With negate set, every
+    // partial-product bit is inverted and the pair sums to one more than the
+    // bias minus the product instead.
     function automatic carry_save_t multiply(
         input logic [15:0] coef,
-        input logic [12:0] operand
+        input logic [12:0] operand,
+        input logic        negate
     );
         logic [PRODUCT_WIDTH-1:0] rows [13];
         carry_save_t level1 [4];
@@ -81,15 +83,15 @@ module cfr_filter_bank #(
         for (int j = 0; j < 12; j++) begin
             rows[j] = '0;
             for (int i = 0; i < 15; i++) begin
-                rows[j][i+j] = coef[i] & operand[j];
+                rows[j][i+j] = (coef[i] & operand[j]) ^ negate;
             end
-            rows[j][15+j] = ~(coef[15] & operand[j]);
+            rows[j][15+j] = ~(coef[15] & operand[j]) ^ negate;
         end
         rows[12] = '0;
         for (int i = 0; i < 15; i++) begin
-            rows[12][12+i] = ~(coef[i] & operand[12]);
+            rows[12][12+i] = ~(coef[i] & operand[12]) ^ negate;
         end
-        rows[12][27] = coef[15] & operand[12];
+        rows[12][27] = (coef[15] & operand[12]) ^ negate;
 
         // 13 rows to 9
         for (int k = 0; k < 4; k++) begin
@@ -134,12 +136,19 @@ module cfr_filter_bank #(
         assign read_address = {address_profile_q, address_phase_q};
     end
 
+    // Words past the profile's last pair are not read. The coefficient register
+    // then keeps the last word, which meets zero pre-adds in those phases.
+    localparam int PHASES_USED = (MACS == 1) ? 8 : (TAPS + 3) / 4;
+    logic read_enable;
+
+    assign read_enable = ~rst & (32'(address_phase_q) < PHASES_USED);
+
     // Coefficient SRAM
     logic [63:0] read_data;
 
     cfr_coeff_ram u_ram (
         .rclk  (clk),
-        .ren   (~rst),
+        .ren   (read_enable),
         .raddr (read_address),
         .rdata (read_data),
         .wclk  (hclk),
@@ -166,10 +175,6 @@ module cfr_filter_bank #(
     end
 
     // Multiply and accumulate
-    // Inverting the subtracted pair needs +2, the added pair carries two biases
-    localparam logic [ACC_WIDTH-1:0] OFFSET_I = ACC_WIDTH'(2);
-    localparam logic [ACC_WIDTH-1:0] OFFSET_Q = ACC_WIDTH'(-2 * PRODUCT_BIAS);
-
     logic [ACC_WIDTH-1:0] acc_i_q [MACS];
     logic [ACC_WIDTH-1:0] acc_q_q [MACS];
 
@@ -180,16 +185,17 @@ module cfr_filter_bank #(
         assign coef_a = bcast_coef_q[32*u +: 16];
         assign coef_b = bcast_coef_q[32*u + 16 +: 16];
 
+        // b*dI is held negated, so both sums subtract one product from another
         carry_save_t mult_a_sum_i_q;
         carry_save_t mult_b_diff_q_q;
         carry_save_t mult_a_sum_q_q;
-        carry_save_t mult_b_diff_i_q;
+        carry_save_t mult_minus_b_diff_i_q;
 
         always_ff @(posedge clk) begin
-            mult_a_sum_i_q  <= multiply(coef_a, preadd_sum_i[u]);
-            mult_b_diff_q_q <= multiply(coef_b, preadd_diff_q[u]);
-            mult_a_sum_q_q  <= multiply(coef_a, preadd_sum_q[u]);
-            mult_b_diff_i_q <= multiply(coef_b, preadd_diff_i[u]);
+            mult_a_sum_i_q        <= multiply(coef_a, preadd_sum_i[u], 1'b0);
+            mult_b_diff_q_q       <= multiply(coef_b, preadd_diff_q[u], 1'b0);
+            mult_a_sum_q_q        <= multiply(coef_a, preadd_sum_q[u], 1'b0);
+            mult_minus_b_diff_i_q <= multiply(coef_b, preadd_diff_i[u], 1'b1);
         end
 
         // The clear loads phase 0 in place of the running sum
@@ -199,39 +205,44 @@ module cfr_filter_bank #(
         assign base_i = acc_clear ? '0 : acc_i_q[u];
         assign base_q = acc_clear ? '0 : acc_q_q[u];
 
-        // I: base + a*sI - b*dQ
+        // Products first, the running sum joins at the last level. The +1s of
+        // the two's complements (and the +1 of the negated product) go into
+        // bit 0 of the carry vectors, which is otherwise always zero.
         acc_carry_save_t merge_i1;
         acc_carry_save_t merge_i2;
         acc_carry_save_t merge_i3;
-        acc_carry_save_t merge_i4;
-
-        assign merge_i1 = compress_acc(base_i,
-                                       ACC_WIDTH'(mult_a_sum_i_q.sum),
-                                       ACC_WIDTH'(mult_a_sum_i_q.carry));
-        assign merge_i2 = compress_acc(~ACC_WIDTH'(mult_b_diff_q_q.sum),
-                                       ~ACC_WIDTH'(mult_b_diff_q_q.carry),
-                                       OFFSET_I);
-        assign merge_i3 = compress_acc(merge_i1.sum, merge_i1.carry, merge_i2.sum);
-        assign merge_i4 = compress_acc(merge_i3.sum, merge_i3.carry, merge_i2.carry);
-
-        // Q: base + a*sQ + b*dI
         acc_carry_save_t merge_q1;
         acc_carry_save_t merge_q2;
         acc_carry_save_t merge_q3;
-        acc_carry_save_t merge_q4;
 
-        assign merge_q1 = compress_acc(base_q,
-                                       ACC_WIDTH'(mult_a_sum_q_q.sum),
-                                       ACC_WIDTH'(mult_a_sum_q_q.carry));
-        assign merge_q2 = compress_acc(ACC_WIDTH'(mult_b_diff_i_q.sum),
-                                       ACC_WIDTH'(mult_b_diff_i_q.carry),
-                                       OFFSET_Q);
-        assign merge_q3 = compress_acc(merge_q1.sum, merge_q1.carry, merge_q2.sum);
-        assign merge_q4 = compress_acc(merge_q3.sum, merge_q3.carry, merge_q2.carry);
+        // I: base + a*sI - b*dQ
+        always_comb begin
+            merge_i1 = compress_acc(ACC_WIDTH'(mult_a_sum_i_q.sum),
+                                    ACC_WIDTH'(mult_a_sum_i_q.carry),
+                                    ~ACC_WIDTH'(mult_b_diff_q_q.sum));
+            merge_i1.carry[0] = 1'b1;
+            merge_i2 = compress_acc(merge_i1.sum, merge_i1.carry,
+                                    ~ACC_WIDTH'(mult_b_diff_q_q.carry));
+            merge_i2.carry[0] = 1'b1;
+            merge_i3 = compress_acc(merge_i2.sum, merge_i2.carry, base_i);
+        end
+
+        // Q: base + a*sQ - (-b*dI)
+        always_comb begin
+            merge_q1 = compress_acc(ACC_WIDTH'(mult_a_sum_q_q.sum),
+                                    ACC_WIDTH'(mult_a_sum_q_q.carry),
+                                    ~ACC_WIDTH'(mult_minus_b_diff_i_q.sum));
+            merge_q1.carry[0] = 1'b1;
+            merge_q2 = compress_acc(merge_q1.sum, merge_q1.carry,
+                                    ~ACC_WIDTH'(mult_minus_b_diff_i_q.carry));
+            merge_q2.carry[0] = 1'b1;
+            merge_q3 = compress_acc(merge_q2.sum, merge_q2.carry, base_q);
+            merge_q3.carry[0] = 1'b1;
+        end
 
         always_ff @(posedge clk) begin
-            acc_i_q[u] <= merge_i4.sum + merge_i4.carry;
-            acc_q_q[u] <= merge_q4.sum + merge_q4.carry;
+            acc_i_q[u] <= merge_i3.sum + merge_i3.carry;
+            acc_q_q[u] <= merge_q3.sum + merge_q3.carry;
         end
     end
 
