@@ -12,7 +12,7 @@ files say so in their first line and are never edited by hand.
 The model has unit tests of its own (``make model-test``): ties of the
 rounding in both directions, an impulse that reproduces the coefficients with
 the centre tap once, the quadrant fold, magnitudes just below and above a
-threshold, and ``K*T``.
+threshold, ``K*T``, and an empty slot that enters each iteration as zero.
 
 Testbench
 ---------
@@ -42,6 +42,10 @@ or ``BENCH FAIL``.
    * - ``threshold``
      - Magnitudes just below, just above and clearly above each threshold in 12
        directions, a sweep over all four quadrants, (-0.5, 0.1) and saturation.
+       Then two segments of 2000 samples spread over the whole input square,
+       with single and double empty slots between them, at thresholds
+       below 0.25 in both iterations (0 and 0.2, then 0.15 and 0.05), so that
+       nearly every sample clips in both.
    * - ``grid``
      - Off-grid valids while samples are in flight, a pause and an off-grid
        resume, a restart at another phase right after the block empties, and
@@ -50,10 +54,17 @@ or ``BENCH FAIL``.
      - Every register, every error response, IDLE, BUSY and SEQ transfers,
        ``hready`` held low by another slave, a write then a read of the same
        address back to back, and a transfer in the first cycle after
-       ``hresetn``.
+       ``hresetn``. Reads back to back with an IDLE, BUSY or unselected
+       transfer to another address in their data phase, and a read held in
+       its address phase while another slave inserts two wait states.
    * - ``compute_reset``
      - A one-cycle and a 40-cycle compute reset in mid-traffic with input
-       presented at once; the reloaded set is checked against the model.
+       presented at once; the reloaded set is checked against the model. A
+       one-cycle reset right behind heavy clipping at thresholds of 0.1 and
+       0.2, after which the outputs must match the model from a zero state.
+       Traffic and a 40-cycle reset with ``test_mode`` high and ``scan_en``
+       low, where ``obs_out`` must follow ``obs_in`` again two cycles earlier
+       than through the synchronizer.
    * - ``fabric_reset``
      - A fabric reset alone in mid-traffic leading to pass-through, and one
        during a settings transfer with a write in the first cycle after it.
@@ -68,10 +79,49 @@ iteration and the old one in the other, and for the outputs within
 
 All eight runs pass in Verilator (``make bench``) and in the simulator
 (``make bench-poppy``), and the sign-off command's bench check passes on them.
-The runs take about 1.2 s together in Verilator. A deliberately wrong model
+The runs take about 2.5 s together in Verilator and 10 to 15 s in the
+simulator, as those two targets report. A deliberately wrong model
 (centre tap twice, no gain in the compare, rounding down in the subtractor,
 tap line stopped in empty slots) was used once to generate vectors, and each
 made the runs fail.
+
+Mutants
+-------
+
+The sign-off command's mutant check (``signoff run signoff/belluno_cfr.toml
+--only mutants``) catches 26 of the 30 mutants drawn over all modules and 18
+of the 20 drawn in control logic. The six survivors change nothing that the
+specification fixes at the ports, so they are left standing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test shows it
+   * - Bit 0 of the first difference in the clipper's gain product stuck at 1
+     - ``x * 48334`` is even, and the extra unit changes the rounding only
+       when the 25 low bits are exactly 2^23. That needs ``x = 2^22`` modulo
+       2^23, which no 20-bit ``x`` reaches.
+   * - The zero of an empty slot at an iteration's input replaced by Q = 0.25
+     - The clipper zeroes the noise of an empty slot at stage 20 as well, and
+       the next iteration masks the slot again. The square segments of the
+       ``threshold`` run clip such a value in both iterations and still pass.
+   * - Clipper stage 20 not zeroed for an empty slot or during a reset
+     - An empty slot already enters the clipper as zero. After a reset the
+       first strobe rewrites stage 20 before the tap line takes it.
+   * - One tap above ``M`` not cleared by a compute reset
+     - A valid output's window is complete only after the sample and its
+       ``M`` successors have shifted in, so it reaches back no further than
+       tap ``M - 1`` as it stood when the reset ended.
+   * - The AHB-Lite address captured in every cycle
+     - The captured address is used only in a data phase, which always
+       follows a cycle in which a transfer was taken. Otherwise it moves the
+       SRAM write address with the write enable off.
+   * - The compute-side settings loaded in every cycle
+     - The new set then applies from the write of the committed set, a few
+       cycles before the take. A test would have to predict the take to the
+       cycle through the request synchronizer, and outputs near a change are
+       left unchecked for that reason.
 
 Checks of our own
 -----------------

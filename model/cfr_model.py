@@ -215,23 +215,23 @@ def iteration(slots, kt_value, coefficients0, coefficients1, taps, stats=None):
     return outputs
 
 
-def run_slots(slots, valid, settings, memory, taps, stats=None, mask_empty=False):
+def run_slots(slots, valid, settings, memory, taps, stats=None):
     """Both iterations; returns the block output of every slot.
 
-    With mask_empty an empty slot leaves iteration 1 as a zero sample, which
-    is the other reading of what an empty slot carries between iterations.
+    Each iteration masks the sample of an empty slot to zero at its input, so
+    an empty slot enters iteration 2 as a zero sample.
     """
     middle = (taps - 1) // 2
     padded = list(slots) + [(0, 0)] * (2 * middle + 2)
     padded_valid = list(valid) + [False] * (2 * middle + 2)
+    padded = [sample if flag else (0, 0) for sample, flag in zip(padded, padded_valid)]
 
     stats1 = stats[0] if stats else None
     stats2 = stats[1] if stats else None
     first = iteration(padded, kt(settings.thresh1),
                       memory.read(0, settings.profile0),
                       memory.read(1, settings.profile1), taps, stats1)
-    if mask_empty:
-        first = [y if v else (0, 0) for y, v in zip(first, padded_valid)]
+    first = [sample if flag else (0, 0) for sample, flag in zip(first, padded_valid)]
     second = iteration(first, kt(settings.thresh2),
                        memory.read(2, settings.profile0),
                        memory.read(3, settings.profile1), taps, stats2)
@@ -320,17 +320,12 @@ class StreamResult:
     stats: tuple
 
 
-def run_stream(events, settings, memory, taps=31, ready_cycle=None, check_empty_reading=True):
+def run_stream(events, settings, memory, taps=31, ready_cycle=None):
     """Expected outputs as (input cycle, output cycle, word) for (cycle, word) events."""
     grid = accept_inputs(events, taps, ready_cycle)
     slots, valid, indices = slot_sequence(grid.accepted)
     stats = (IterationStats(), IterationStats())
     block = run_slots(slots, valid, settings, memory, taps, stats)
-    if check_empty_reading:
-        masked = run_slots(slots, valid, settings, memory, taps, mask_empty=True)
-        for index in indices:
-            if masked[index] != block[index]:
-                raise ValueError("case depends on what an empty slot carries between iterations")
     lat = latency(taps)
     outputs = [(cycle, cycle + lat, pack(block[index]))
                for (cycle, _), index in zip(grid.accepted, indices)]

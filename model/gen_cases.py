@@ -39,6 +39,7 @@ def threshold(value):
 
 DEFAULTS = model.Settings()
 WORKLOAD = model.Settings(threshold(0.6), threshold(0.65), 0, 0)
+HEAVY = model.Settings(threshold(0.1), threshold(0.2), 0, 1)
 
 
 # Coefficients
@@ -123,8 +124,25 @@ def two_carrier(count, seed, rms=0.35, carriers=((-0.15, 0.05), (0.15, 0.05)), t
     return samples
 
 
+def square(count, seed):
+    """Samples spread evenly over the whole I/Q square."""
+    rng = random.Random(seed)
+    return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(count)]
+
+
 def on_grid(samples, start=0, step=8):
     return [(start + step * n, model.pack(sample)) for n, sample in enumerate(samples)]
+
+
+def with_gaps(samples, seed):
+    """On the grid, with single and double slots left out between samples."""
+    rng = random.Random(seed)
+    events = []
+    cycle = 0
+    for sample in samples:
+        events.append((cycle, model.pack(sample)))
+        cycle += 8 * rng.choice([1, 1, 1, 1, 2, 2, 3])
+    return events
 
 
 # Segment files
@@ -175,9 +193,10 @@ def two_set_segment(name, kind, set_a, set_b, memory, events, pass_through_b=Fal
     return segment, result_a, result_b
 
 
-def hunt_segment(name, settings, memory, every_cycle):
+def hunt_segment(name, settings, memory, every_cycle, blocks=None):
     """Input right after a compute reset, with expected outputs for each first slot."""
-    blocks = two_carrier(HUNT_BLOCKS, seed=77 if every_cycle else 78, rms=0.5)
+    if blocks is None:
+        blocks = two_carrier(HUNT_BLOCKS, seed=77 if every_cycle else 78, rms=0.5)
     segment = Segment(name, settings)
     if every_cycle:
         for offset in range(8 * HUNT_BLOCKS):
@@ -304,6 +323,14 @@ def build_cases():
     segment, result = exact_segment("saturate", settings, memory, on_grid(samples))
     keep(segment, f"saturate: {result.stats[0].saturated} saturated in iteration 1")
 
+    # the whole input square at low thresholds, with empty slots between samples
+    for name, settings, seed in [
+            ("square1", model.Settings(0, threshold(0.2), 0, 1), 13),
+            ("square2", model.Settings(threshold(0.15), threshold(0.05), 1, 0), 14)]:
+        segment, result = exact_segment(name, settings, memory, with_gaps(square(2000, seed), seed))
+        keep(segment, f"{name}: clipped {result.stats[0].clipped}/{result.stats[1].clipped} slots, "
+                      f"{result.stats[0].saturated} saturated in iteration 1")
+
     # slot grid: off-grid valids in flight, a pause, an off-grid resume that
     # waits for the block to empty, a restart at another phase, and gaps
     signal = iter(two_carrier(400, seed=6, rms=0.45))
@@ -333,6 +360,10 @@ def build_cases():
     keep(segment, f"creset_pre: clipped {result.stats[0].clipped}/{result.stats[1].clipped} slots")
     keep(hunt_segment("hunt_cycle", WORKLOAD, memory, every_cycle=True), "hunt_cycle")
     keep(hunt_segment("hunt_slot", WORKLOAD, memory, every_cycle=False), "hunt_slot")
+    segment, result = exact_segment("creset_heavy", HEAVY, memory, on_grid(square(150, seed=15)))
+    keep(segment, f"creset_heavy: clipped {result.stats[0].clipped}/{result.stats[1].clipped} slots")
+    keep(hunt_segment("hunt_heavy", HEAVY, memory, every_cycle=True, blocks=square(HUNT_BLOCKS, seed=16)),
+         "hunt_heavy")
 
     # fabric reset: pass-through after the automatic commit, and one during a transfer
     samples = two_carrier(320, seed=8)

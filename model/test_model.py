@@ -176,6 +176,30 @@ def test_impulse_through_iteration():
                              model.sat16(x[1] - model.rne(f_q, 10)))
 
 
+def test_empty_slot_enters_each_iteration_as_zero():
+    memory = model.CoefficientMemory(TAPS)
+    for sram in range(4):
+        memory.write(sram, 0, distinct_coefficients())
+    settings = model.Settings(thresh1=0x0800, thresh2=0x0800)
+    slots = [(20000 - 3000 * n, -15000 + 2500 * n) for n in range(12)]
+    valid = [n != 6 for n in range(12)]
+    output = model.run_slots(slots, valid, settings, memory, TAPS)
+
+    # whatever an empty slot carries at the input is ignored
+    zeroed = list(slots)
+    zeroed[6] = (0, 0)
+    assert model.run_slots(zeroed, valid, settings, memory, TAPS) == output
+
+    # iteration 1 leaves filtered noise in the empty slot, which would clip
+    # in iteration 2 if it were not masked
+    padded = zeroed + [(0, 0)] * (2 * MIDDLE + 2)
+    coefficients = memory.read(0, 0)
+    first = model.iteration(padded, model.kt(0x0800), coefficients, coefficients, TAPS)
+    assert model.clip(first[6], model.kt(0x0800)) != (0, 0)
+    unmasked = model.iteration(first, model.kt(0x0800), coefficients, coefficients, TAPS)
+    assert any(unmasked[n] != output[n] for n in range(12) if valid[n])
+
+
 # Slot grid
 
 def test_accept_rule():

@@ -70,6 +70,7 @@ module tb;
     logic obs_in_valid = 1'b0;
     logic [255:0] obs_out_data;
     logic obs_out_valid;
+    logic test_mode = 1'b0;
     logic hsel = 1'b0;
     logic [12:0] haddr = '0;
     logic [1:0] htrans = HTRANS_IDLE;
@@ -106,7 +107,7 @@ module tb;
         .hreadyout     (hreadyout),
         .hresp         (hresp),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -171,6 +172,7 @@ module tb;
     bit hunt_presented [0:255];
     int hunt_last_offset = 0;
     longint hunt_first_accept = -1;
+    int release_edges = 4;
 
     // observation bus checking
     logic [255:0] obs_history_data [0:3];
@@ -347,13 +349,14 @@ module tb;
         offset = int'(accept - hunt_base);
         hunting = 1'b0;
         hunt_first_accept = accept;
-        // The internal reset ends at the 4th edge after the rise, and a set
-        // must be taken after that before any valid counts. The request may
-        // already wait at the synchronizer, so no larger bound is checked.
-        if (accept < hunt_rise + 4)
+        // The internal reset ends at the 4th edge after the rise (the 2nd in
+        // test mode), and a set must be taken after that before any valid
+        // counts. The request may already wait at the synchronizer, so no
+        // larger bound is checked.
+        if (accept < hunt_rise + release_edges)
             fail($sformatf("first output in cycle %0d comes from cycle %0d, before the compute side can be ready",
                            now, accept));
-        if (accept > hunt_rise + 32)
+        if (accept > hunt_rise + 28 + release_edges)
             fail($sformatf("first sample accepted %0d cycles after rst_n rose", accept - hunt_rise));
         if (offset < 0 || offset > hunt_last_offset || !hunt_presented[offset]) begin
             fail($sformatf("output in cycle %0d matches no input", now));
@@ -667,6 +670,51 @@ module tb;
         end
     endtask
 
+    // A read of ours, then another slave's transfer with two wait states
+    // while our next read waits in its address phase. Neither the other
+    // slave's address nor the held one may be taken early.
+    task automatic foreign_wait_read(input logic [12:0] first, input logic [31:0] first_value,
+                                     input logic [12:0] second, input logic [31:0] second_value);
+        transfer_t ours;
+        transfer_t theirs;
+        ours = make_transfer(first, 1'b0, '0);
+        theirs = make_transfer(ADDR_COMMIT, 1'b1, '0);
+        theirs.select = 1'b0;
+        hclk_step();
+        drive_address(ours, 1'b1);
+        hclk_step();
+
+        drive_address(theirs, 1'b1);
+        bus_owned = 1'b1;
+        hclk_step();
+        if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0 || sampled_hrdata !== first_value)
+            fail($sformatf("read of %03h before another slave's transfer: hrdata %08h, expected %08h",
+                           first, sampled_hrdata, first_value));
+
+        ours.address = second;
+        drive_address(ours, 1'b1);
+        bus_owned = 1'b0;
+        other_stall = 1'b1;
+        repeat (2) begin
+            hclk_step();
+            if (sampled_hrdata !== 32'h0)
+                fail($sformatf("hrdata %08h while another slave holds hready low", sampled_hrdata));
+        end
+        other_stall = 1'b0;
+        hclk_step();
+
+        theirs.address = first;
+        theirs.trans = HTRANS_IDLE;
+        drive_address(theirs, 1'b1);
+        bus_owned = 1'b1;
+        hclk_step();
+        if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0 || sampled_hrdata !== second_value)
+            fail($sformatf("read of %03h after another slave's wait states: hrdata %08h, expected %08h",
+                           second, sampled_hrdata, second_value));
+        bus_owned = 1'b0;
+        drive_address(theirs, 1'b0);
+    endtask
+
     // settings
     logic [31:0] status_log[$];
 
@@ -754,14 +802,16 @@ module tb;
         play_active = 1'b0;
         hunting = 1'b0;
         expected.delete();
-        // the internal reset covers at least the 4th edge after the fall
-        // to the 3rd after the rise, and obs_out follows 2 cycles later
+        // The internal reset lasts from the 2nd edge after the fall to the
+        // 4th edge after the rise, or the 2nd in test mode, which bypasses
+        // the synchronizer. obs_out lags it by 2 cycles and must follow
+        // obs_in again right after it.
         obs_quiet_from = fall + 6;
         obs_quiet_until = fall + low_cycles + 2;
         repeat (low_cycles) @(negedge clk);
         rst_n = 1'b1;
         rise = cycle;
-        obs_check_from = rise + 8;
+        obs_check_from = rise + release_edges + 2;
     endtask
 
     task automatic begin_fabric_reset(input int low_cycles);
@@ -882,6 +932,8 @@ module tb;
         exact_segment("thresh1");
         exact_segment("thresh2");
         exact_segment("saturate");
+        exact_segment("square1");
+        exact_segment("square2");
     endtask
 
     task automatic run_grid();
@@ -965,6 +1017,22 @@ module tb;
         queue_error(13'h030, 1'b0, 3'd2);
         queue_check(ADDR_ID, ID_VALUE);
         ahb_run();
+
+        // reads back to back, then with an IDLE or an unselected transfer
+        // to another address in their data phase
+        queue_check(ADDR_THRESH1, 32'h0000_1234);
+        queue_check(ADDR_CONFIG, CASE_TAPS);
+        queue_check(ADDR_ID, ID_VALUE);
+        queue_raw(1'b1, HTRANS_IDLE, ADDR_THRESH2, 1'b0, 32'h0);
+        queue_check(ADDR_PROFILE, 32'h0000_00a5);
+        queue_raw(1'b0, HTRANS_NONSEQ, ADDR_ID, 1'b0, 32'h0);
+        queue_check(ADDR_THRESH2, 32'h0000_4321);
+        queue_raw(1'b1, HTRANS_BUSY, ADDR_CONFIG, 1'b0, 32'h0);
+        queue_raw(1'b0, HTRANS_SEQ, ADDR_THRESH1, 1'b1, 32'h0000_0bad);
+        queue_check(ADDR_ID, ID_VALUE);
+        ahb_run();
+        foreign_wait_read(ADDR_THRESH2, 32'h0000_4321, ADDR_PROFILE, 32'h0000_00a5);
+        foreign_wait_read(ADDR_CONFIG, CASE_TAPS, ADDR_THRESH1, 32'h0000_1234);
 
         // hready held low by another slave
         foreign_stall(ADDR_THRESH1, 32'h0000_1111, 3, 1'b0);
@@ -1055,6 +1123,50 @@ module tb;
         if (hunt_first_accept >= 0)
             $display("first accepted %0d cycles after rst_n rose (long reset)", hunt_first_accept - rise);
         check_status(32'h2, "after the long reset");
+
+        // one-cycle reset right behind heavy clipping, so that the clipper
+        // stages and tap lines hold noise of samples that must never leave
+        load_segment("creset_heavy");
+        apply_settings(set_a_thresh, set_a_profile);
+        start_play("creset_heavy", 8);
+        wait_until_cycle(entry_cycle(61) + latency + 1);
+        compute_reset(1, rise);
+        start_hunt("hunt_heavy", rise);
+        wait_drained();
+        if (hunt_first_accept >= 0)
+            $display("first accepted %0d cycles after rst_n rose (after heavy clipping)", hunt_first_accept - rise);
+        check_active(set_a_thresh, set_a_profile, "after the reset behind heavy clipping");
+
+        // test mode with scan_en low: the block works as usual, and rst_n
+        // reaches the internal reset without the synchronizer
+        @(negedge clk);
+        test_mode = 1'b1;
+        release_edges = 2;
+        start_play("creset_heavy", 8);
+        wait_until_cycle(entry_cycle(80) + latency + 1);
+        fork
+            begin
+                compute_reset(40, rise);
+                start_hunt("hunt_heavy", rise);
+            end
+            begin
+                ready_dropped = 1'b0;
+                repeat (6) begin
+                    read_register(ADDR_STATUS, status);
+                    if (status[1] === 1'b0)
+                        ready_dropped = 1'b1;
+                end
+            end
+        join
+        wait_drained();
+        if (!ready_dropped)
+            fail("STATUS.ready stayed high during a compute reset in test mode");
+        if (hunt_first_accept >= 0)
+            $display("first accepted %0d cycles after rst_n rose (test mode)", hunt_first_accept - rise);
+        @(negedge clk);
+        test_mode = 1'b0;
+        release_edges = 4;
+        check_status(32'h6, "after the reset in test mode");
     endtask
 
     task automatic run_fabric_reset();
