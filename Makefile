@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-TAPS ?= 31
+TAPS ?= 23
 THREADS ?= 4
 BUILD ?= build
 

@@ -65,7 +65,7 @@ Programming
 -----------
 
 After power-up, with both resets applied and released, the block passes
-samples through unchanged with latency ``L`` (314 cycles at 31 taps) once
+samples through unchanged with latency ``L`` (250 cycles at 23 taps) once
 ``STATUS.ready`` reads 1. A typical sequence to start clipping is:
 
 1. Write the coefficients of each filter into an idle profile (for example

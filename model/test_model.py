@@ -123,23 +123,25 @@ def test_full_scale_corners_fit_the_words():
 
 # Filters
 
-def test_impulse_reproduces_coefficients_with_centre_once():
-    coefficients = distinct_coefficients()
+@pytest.mark.parametrize("taps", [31, 23, 15])
+def test_impulse_reproduces_coefficients_with_centre_once(taps):
+    middle = (taps - 1) // 2
+    coefficients = [(100 * (k + 1), -37 * (k + 1) + 5) for k in range(middle + 1)]
     # b[M] must be ignored
-    assert coefficients[MIDDLE][1] != 0
-    expected = model.impulse_response(coefficients, TAPS)
+    assert coefficients[middle][1] != 0
+    expected = model.impulse_response(coefficients, taps)
     unit = 1024  # noise of 1.0 in Q2.10
-    for position in range(TAPS):
-        line = [(0, 0)] * TAPS
+    for position in range(taps):
+        line = [(0, 0)] * taps
         line[position] = (unit, 0)
-        f_i, f_q = model.filter_window(line, coefficients, TAPS)
+        f_i, f_q = model.filter_window(line, coefficients, taps)
         a, b = expected[position]
         assert (f_i, f_q) == (a * unit, b * unit)
 
-    centre = [(0, 0)] * TAPS
-    centre[MIDDLE] = (unit, 0)
-    assert model.filter_window(centre, coefficients, TAPS) == (
-        coefficients[MIDDLE][0] * unit, 0)
+    centre = [(0, 0)] * taps
+    centre[middle] = (unit, 0)
+    assert model.filter_window(centre, coefficients, taps) == (
+        coefficients[middle][0] * unit, 0)
 
 
 def test_filter_is_complex_convolution():
