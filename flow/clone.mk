@@ -1,0 +1,39 @@
+# Register copies after placement, and the fanout check
+
+CLONE_DIR := $(BUILD)/clone
+CLONE_DEF := $(CLONE_DIR)/belluno_cfr.def
+CLONE_NETLIST := $(CLONE_DIR)/belluno_cfr.v
+MAX_LOADS ?= 24
+
+.PHONY: clone check_fanout check_fanout_bad
+clone: $(CLONE_DIR)/belluno_cfr.odb
+
+$(CLONE_DIR)/belluno_cfr.odb: $(PLACE_DIR)/belluno_cfr.odb $(CHAINS) $(FLOW_DIR)/clone.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/clone.tcl 2>&1 | tee $(@D)/clone.log
+
+$(CLONE_DEF) $(CLONE_NETLIST) $(CLONE_DIR)/chains.txt: $(CLONE_DIR)/belluno_cfr.odb
+
+check_fanout: $(CLONE_DEF)
+	$(PYTHON) scripts/check_fanout.py --def $(CLONE_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
+		--limit $(MAX_LOADS) --report $(CLONE_DIR)/fanout.tsv
+
+# The placed layout still has one copy of each broadcast register, so the check must fail there.
+check_fanout_bad: $(PLACE_DEF)
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_fanout.py --def $(PLACE_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
+		--limit $(MAX_LOADS) > $(BUILD)/check_fanout_bad.log
+	grep -q "^FAIL  u_iter1.u_tap_line.bcast_clear_q" $(BUILD)/check_fanout_bad.log
+	grep -q "^FAIL  u_iter2.u_bank1.bcast_coef_q" $(BUILD)/check_fanout_bad.log
+	grep -q "^FAIL  rst_pipe_q" $(BUILD)/check_fanout_bad.log
+
+# Worst setup path of each pipeline stage, from the routed layout and its SS extraction
+STAGE_DB ?= $(BUILD)/final/belluno_cfr.odb
+STAGE_SPEF ?= $(BUILD)/final/belluno_cfr_ss.spef
+STAGE_TABLE ?= $(BUILD)/timing/stage_table.rst
+
+.PHONY: stage_table
+stage_table: $(STAGE_DB) scripts/stage_table.tcl
+	mkdir -p $(dir $(STAGE_TABLE))
+	$(STAGE_ENV) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_TABLE=$(STAGE_TABLE) \
+		$(PNR) scripts/stage_table.tcl 2>&1 | tee $(dir $(STAGE_TABLE))/stage_table.log
