@@ -1,0 +1,94 @@
+Runs
+====
+
+Every layout run that decided something has a record here. Figures are at SS
+(0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, from placement
+parasitics and ideal clocks until a clock tree is built. Cell counts leave out
+taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - S1
+     - RTL of e564bb5 before the AHB-Lite output change
+     - synthesis
+     - -212.7 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 50,818
+     - 7,552
+   * - P1
+     - S1's netlist
+     - detailed placement
+     - -126.9
+     - -2,898.6
+     - not run
+     - not routed
+     - not routed
+     - 53,387
+     - 9,704
+   * - P2
+     - 3bffbbc
+     - detailed placement
+     - +16.6
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 53,895
+     - 9,661
+   * - G1
+     - P1's placement, power grid of e5a025d
+     - power grid on the placed design
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,387
+     - 
+   * - P3
+     - 16d18c6 (23 taps)
+     - detailed placement
+     - +10.9
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 50,199
+     - 9,150
+   * - S2
+     - 3bffbbc at several filter lengths
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   s1-first-synthesis
+   p1-first-placement
+   p2-placement-after-ahb-fix
+   g1-power-grid
+   s2-filter-length
+   p3-placement-23-taps
