@@ -54,6 +54,7 @@ include tools/sim.mk
 # Layout, floorplan to placement
 include flow/stages.mk
 include flow/clone.mk
+include flow/route.mk
 
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
