@@ -61,3 +61,20 @@ include tools/tools.mk
 
 # Checks of our own
 include scripts/checks.mk
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF and SDC
+.PHONY: handoff
+handoff: gds views final_image
+
+# Sign-off from a clean checkout: the whole layout, the sign-off command, then
+# the checks of our own on the final layout
+SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
+FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
+	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
+	CLOCK_TREE_SPEF=$(FINAL_DIR)/belluno_cfr.spef
+
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/belluno_cfr.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
+	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report
+	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan

@@ -65,8 +65,11 @@ $(PLACE_DIR)/layout.png: $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 		$(FLOW_DIR)/layout_image.tcl 2>&1 | tee $(@D)/layout_image.log
 
 # Floorplan and scan check
-check_floorplan: $(PLACE_DEF) $(CHAINS)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DEF) --chains $(CHAINS) \
+FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
+FLOORPLAN_CHECK_CHAINS ?= $(CHAINS)
+
+check_floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --chains $(FLOORPLAN_CHECK_CHAINS) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --outline $(FLOORPLAN_DIR)/outline.json \
 		--flow $(FLOW_DIR)
 

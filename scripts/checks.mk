@@ -11,18 +11,20 @@ SRAM_MODEL := tb/models/fakeregfile_128x64.sv
 checks: check_scan_shift check_reset_x check_slvt_share
 checks_bad: check_scan_shift_bad check_reset_x_bad check_slvt_share_bad
 
-# Scan shift through every chain
-SCAN_SHIFT_ARGS = --chains $(CHAINS) --cell-models $(CELL_MODEL_DIR) --sram-model $(SRAM_MODEL) \
+# Scan shift through every chain, on the placed netlist or, for sign-off, the final one
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_CHAINS ?= $(CHAINS)
+SCAN_SHIFT_ARGS = --chains $(SCAN_CHAINS) --cell-models $(CELL_MODEL_DIR) --sram-model $(SRAM_MODEL) \
 	--simulator "$(SCAN_SHIFT_SIM)"
 
-check_scan_shift: $(PLACE_NETLIST) $(CHAINS)
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(PLACE_NETLIST) $(SCAN_SHIFT_ARGS) \
+check_scan_shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) $(SCAN_SHIFT_ARGS) \
 		--work $(CHECKS_DIR)/scan_shift
 
-check_scan_shift_bad: $(PLACE_NETLIST) $(CHAINS)
+check_scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	mkdir -p $(CHECKS_DIR)/scan_shift_bad
-	$(PYTHON) $(CHECK_CASES)/check_scan_shift_bad/swap_scan_in.py --netlist $(PLACE_NETLIST) \
-		--chains $(CHAINS) --chain 3 --position 10 --out $(CHECKS_DIR)/scan_shift_bad/belluno_cfr.v
+	$(PYTHON) $(CHECK_CASES)/check_scan_shift_bad/swap_scan_in.py --netlist $(SCAN_NETLIST) \
+		--chains $(SCAN_CHAINS) --chain 3 --position 10 --out $(CHECKS_DIR)/scan_shift_bad/belluno_cfr.v
 	! $(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/scan_shift_bad/belluno_cfr.v \
 		$(SCAN_SHIFT_ARGS) --work $(CHECKS_DIR)/scan_shift_bad > $(CHECKS_DIR)/scan_shift_bad.log
 	grep -q "^SCAN SHIFT FAIL  1 of 8 chains" $(CHECKS_DIR)/scan_shift_bad.log
