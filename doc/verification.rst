@@ -45,7 +45,14 @@ or ``BENCH FAIL``.
        Then two segments of 2000 samples spread over the whole input square,
        with single and double empty slots between them, at thresholds
        below 0.25 in both iterations (0 and 0.2, then 0.15 and 0.05), so that
-       nearly every sample clips in both.
+       nearly every sample clips in both. Last, two segments of 1500 samples
+       with profile 4 in every SRAM, whose ``a`` and ``b`` are random over
+       the whole 16-bit range (``b[M]`` included). The first clips the whole
+       square at 0.9 and 1.0, the second every sample of a square scaled to
+       1/8 at 0 and then at 0.6. The filtered noise of such a profile is
+       large, and these thresholds keep 945 and 1318 of the 1500 outputs off
+       the rails in both iterations (``make cases``), so that most products
+       reach the outputs.
    * - ``grid``
      - Off-grid valids while samples are in flight, a pause and an off-grid
        resume, a restart at another phase right after the block empties, and
@@ -79,11 +86,11 @@ iteration and the old one in the other, and for the outputs within
 
 All eight runs pass in Verilator (``make bench``) and in the simulator
 (``make bench-poppy``), and the sign-off command's bench check passes on them.
-The runs take about 2.5 s together in Verilator and 10 to 15 s in the
-simulator, as those two targets report. A deliberately wrong model
-(centre tap twice, no gain in the compare, rounding down in the subtractor,
-tap line stopped in empty slots) was used once to generate vectors, and each
-made the runs fail.
+The runs take 2.4 to 6 s together in Verilator and 6 to 25 s in the
+simulator, depending on the load of the machine, as those two targets report.
+A deliberately wrong model (centre tap twice, no gain in the compare, rounding
+down in the subtractor, tap line stopped in empty slots) was used once to
+generate vectors, and each made the runs fail.
 
 Mutants
 -------
@@ -122,6 +129,14 @@ specification fixes at the ports, so they are left standing.
        cycles before the take. A test would have to predict the take to the
        cycle through the request synchronizer, and outputs near a change are
        left unchecked for that reason.
+
+A fault inside a multiplier's carry-save compressor tree shows only for some
+bit patterns of the coefficient and the pre-add value. One such mutant, a
+carry of the last compressor level dropped from the sum bit in the ``b * dQ``
+product of iteration 1, carrier 1, MAC 0, survived the band-pass and distinct
+profiles, whose coefficients are small or regular. The random profile
+segments of the ``threshold`` run catch it, with 461 mismatching outputs in
+the mutant check's run of that mutant.
 
 Checks of our own
 -----------------

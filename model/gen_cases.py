@@ -77,6 +77,12 @@ def distinct(sram):
     return pairs
 
 
+def full_range(seed):
+    """Coefficients drawn over the whole 16-bit range, b[M] included."""
+    rng = random.Random(seed)
+    return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(MIDDLE + 1)]
+
+
 CARRIERS = {
     0: [(-0.15, 0.06, "hamming"), (0.15, 0.06, "hamming"),
         (-0.15, 0.065, "blackman"), (0.15, 0.065, "blackman")],
@@ -93,6 +99,7 @@ def build_memory():
     for sram in range(4):
         memory.write(sram, 2, distinct(sram))
         memory.write(sram, 3, [(0, 0)] * (MIDDLE + 1))
+        memory.write(sram, 4, full_range(30 + sram))
     return memory
 
 
@@ -124,10 +131,10 @@ def two_carrier(count, seed, rms=0.35, carriers=((-0.15, 0.05), (0.15, 0.05)), t
     return samples
 
 
-def square(count, seed):
-    """Samples spread evenly over the whole I/Q square."""
+def square(count, seed, limit=32768):
+    """Samples spread evenly over the I/Q square of half-width limit."""
     rng = random.Random(seed)
-    return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(count)]
+    return [(rng.randint(-limit, limit - 1), rng.randint(-limit, limit - 1)) for _ in range(count)]
 
 
 def on_grid(samples, start=0, step=8):
@@ -209,6 +216,15 @@ def hunt_segment(name, settings, memory, every_cycle, blocks=None):
         for index, (_, _, word) in enumerate(result.outputs):
             segment.add(KIND_HUNT_EXPECTED, start, index, word)
     return segment
+
+
+def off_rails(events, settings, memory, result):
+    """Outputs that reach neither rail in either iteration."""
+    first_only = model.Settings(settings.thresh1, model.THRESHOLD_OFF, settings.profile0, settings.profile1)
+    first = model.run_stream(events, first_only, memory, TAPS)
+    rails = (-32768, 32767)
+    return sum(1 for (_, _, one), (_, _, two) in zip(first.outputs, result.outputs)
+               if not any(value in rails for value in model.unpack(one) + model.unpack(two)))
 
 
 # Threshold cases
@@ -330,6 +346,17 @@ def build_cases():
         segment, result = exact_segment(name, settings, memory, with_gaps(square(2000, seed), seed))
         keep(segment, f"{name}: clipped {result.stats[0].clipped}/{result.stats[1].clipped} slots, "
                       f"{result.stats[0].saturated} saturated in iteration 1")
+
+    # Profile 4 holds full-range coefficients, so the filtered noise is large
+    # and saturates the subtractors unless the noise stays small. We clip the
+    # whole square above 0.9, then every sample of a square scaled to 1/8.
+    for name, settings, limit, seed in [
+            ("random1", model.Settings(threshold(0.9), threshold(1.0), 4, 4), 32768, 18),
+            ("random2", model.Settings(0, threshold(0.6), 4, 4), 4096, 19)]:
+        events = with_gaps(square(1500, seed, limit), seed)
+        segment, result = exact_segment(name, settings, memory, events)
+        keep(segment, f"{name}: clipped {result.stats[0].clipped}/{result.stats[1].clipped} slots, "
+                      f"{off_rails(events, settings, memory, result)} of {len(events)} outputs off the rails")
 
     # slot grid: off-grid valids in flight, a pause, an off-grid resume that
     # waits for the block to empty, a restart at another phase, and gaps

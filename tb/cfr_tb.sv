@@ -934,6 +934,8 @@ module tb;
         exact_segment("saturate");
         exact_segment("square1");
         exact_segment("square2");
+        exact_segment("random1");
+        exact_segment("random2");
     endtask
 
     task automatic run_grid();
