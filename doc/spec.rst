@@ -375,7 +375,12 @@ the reset synchronizer's flops stay off the chains.
 The slot phase, the accumulator clear, the registered SRAM data and the pre-add
 outputs each reach every MAC of both carriers. The RTL keeps one copy of each,
 and the physical flow clones them from placed timing so that no datapath
-register drives more than 24 loads.
+register drives more than 24 loads. The limit holds for every register of the
+``clk`` domain, the second flop of the reset pipeline included. The first flop
+of the reset pipeline stays single, because copies of it could take the
+reset's asynchronous assertion in different cycles, and the ``hclk`` side (the
+AHB-Lite slave and the fabric half of the settings transfer) is not datapath
+and is buffered by the flow's repair.
 
 Floorplan
 ---------

@@ -14,18 +14,24 @@ $(CLONE_DIR)/belluno_cfr.odb: $(PLACE_DIR)/belluno_cfr.odb $(CHAINS) $(FLOW_DIR)
 
 $(CLONE_DEF) $(CLONE_NETLIST) $(CLONE_DIR)/chains.txt: $(CLONE_DIR)/belluno_cfr.odb
 
-check_fanout: $(CLONE_DEF)
+# The limit holds for datapath registers, so the hclk side is skipped.
+# The first flop behind the reset synchronizer stays single, since copies of
+# it could take the reset's asynchronous assertion in different cycles.
+check_fanout: $(CLONE_DEF) $(CLONE_DIR)/chains.txt
 	$(PYTHON) scripts/check_fanout.py --def $(CLONE_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
-		--limit $(MAX_LOADS) --report $(CLONE_DIR)/fanout.tsv
+		--limit $(MAX_LOADS) --chains $(CLONE_DIR)/chains.txt --skip-clock hclk \
+		--skip-register 'rst_pipe_q[[]0[]]*' --report $(CLONE_DIR)/fanout.tsv
 
 # The placed layout still has one copy of each broadcast register, so the check must fail there.
-check_fanout_bad: $(PLACE_DEF)
+check_fanout_bad: $(PLACE_DEF) $(CHAINS)
 	mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_fanout.py --def $(PLACE_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
-		--limit $(MAX_LOADS) > $(BUILD)/check_fanout_bad.log
+		--limit $(MAX_LOADS) --chains $(CHAINS) --skip-clock hclk > $(BUILD)/check_fanout_bad.log
 	grep -q "^FAIL  u_iter1.u_tap_line.bcast_clear_q" $(BUILD)/check_fanout_bad.log
 	grep -q "^FAIL  u_iter2.u_bank1.bcast_coef_q" $(BUILD)/check_fanout_bad.log
 	grep -q "^FAIL  rst_pipe_q" $(BUILD)/check_fanout_bad.log
+	grep -q "^SKIP  .* hclk registers" $(BUILD)/check_fanout_bad.log
+	! grep -q "^FAIL  u_ahb_regs" $(BUILD)/check_fanout_bad.log
 
 # Worst setup path of each pipeline stage, from the routed layout and its SS extraction
 STAGE_DB ?= $(BUILD)/final/belluno_cfr.odb
@@ -37,3 +43,10 @@ stage_table: $(STAGE_DB) scripts/stage_table.tcl
 	mkdir -p $(dir $(STAGE_TABLE))
 	$(STAGE_ENV) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_TABLE=$(STAGE_TABLE) \
 		$(PNR) scripts/stage_table.tcl 2>&1 | tee $(dir $(STAGE_TABLE))/stage_table.log
+
+# Floorplan and scan check on the cloned layout, with the chains that the cloning stage restitched
+.PHONY: check_floorplan_clone
+check_floorplan_clone: $(CLONE_DEF) $(CLONE_DIR)/chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(CLONE_DEF) --chains $(CLONE_DIR)/chains.txt \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --outline $(FLOORPLAN_DIR)/outline.json \
+		--flow $(FLOW_DIR)

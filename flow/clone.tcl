@@ -5,6 +5,11 @@ read_design_db $::env(BUILD_DIR)/place/belluno_cfr.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 set_dont_touch [get_cells *sync_stage*]
+
+# The first flop behind the reset synchronizer takes the reset's asynchronous
+# assertion. Copies of it could resolve that edge in different cycles, so it
+# stays single and repair buffers the copies of the second flop behind it.
+set_dont_touch [get_cells {rst_pipe_q[0]*}]
 set clone_dir $::env(BUILD_DIR)/clone
 file mkdir $clone_dir
 set block [ord::get_db_block]
@@ -326,6 +331,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         if {![is_register $inst] || [$inst isDoNotTouch]} {
             continue
         }
+        # The hclk side (AHB-Lite slave, fabric half of the settings transfer) is left to repair.
+        set name [$inst getName]
+        if {[dict exists $chain_of $name] && [lindex [dict get $chain_of $name] 1] eq "hclk"} {
+            continue
+        }
         set net [output_net $inst]
         if {$net eq "NULL"} {
             continue
@@ -456,7 +466,9 @@ close $chain_file
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+# Pin swaps rebuild logic cones and gate cloning adds gates, and either can put a register back over
+# the limit, so both are kept out of this repair.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -2,6 +2,7 @@
 """Holds every register of a placed belluno_cfr to its limit of loads."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -81,13 +82,30 @@ def count_loads(net, masters, sinks, output_net):
     return loads
 
 
+def read_clocks(path):
+    clocks = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            _, _, flop, clock = line.rstrip("\n").replace("\\", "").split("\t")
+            clocks[flop] = clock
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int, default=24)
     parser.add_argument("--report", help="table of every register's loads")
+    parser.add_argument("--chains", help="scan chain table, which gives each flop's clock")
+    parser.add_argument("--skip-clock", action="append", default=[],
+                        help="clock whose registers are not datapath and are not held to the limit")
+    parser.add_argument("--skip-register", action="append", default=[],
+                        help="pattern of a reset or synchronizer flop that is not datapath")
     args = parser.parse_args()
+    if args.skip_clock and not args.chains:
+        parser.error("--skip-clock needs --chains")
 
     outputs = read_directions(args.lef)
     masters, nets = parse_def(args.def_file)
@@ -108,6 +126,21 @@ def main():
             handle.write("register\tmaster\tloads\tdirect\tinverted\n")
             for row in table:
                 handle.write("\t".join(str(value) for value in row) + "\n")
+
+    # Skipped registers
+    clocks = read_clocks(args.chains) if args.chains else {}
+    skipped = [row for row in table if clocks.get(row[0]) in args.skip_clock]
+    if skipped:
+        worst = max(skipped, key=lambda row: row[2])
+        print(f"SKIP  {len(skipped)} {' and '.join(args.skip_clock)} registers (AHB-Lite slave and fabric "
+              f"side of the settings transfer) are not datapath and are left to the repair's buffering, "
+              f"worst {worst[0]} with {worst[2]}")
+        table = [row for row in table if clocks.get(row[0]) not in args.skip_clock]
+
+    held = [row for row in table if any(fnmatch.fnmatchcase(row[0], pattern) for pattern in args.skip_register)]
+    for name, master, loads, direct, inverted in held:
+        print(f"SKIP  {name} drives {loads} loads; a reset flop, not datapath")
+    table = [row for row in table if row not in held]
 
     over = [row for row in table if row[2] > args.limit]
     for name, master, loads, direct, inverted in sorted(over, key=lambda row: (-row[2], row[0])):
