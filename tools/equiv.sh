@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# Prove a netlist of belluno_cfr equal to the RTL with eqcheck: equiv.sh NETLIST WORK_DIR [scan]
+# Prove a netlist of belluno_cfr equal to the RTL with eqcheck: equiv.sh NETLIST WORK_DIR [scan|cloned]
 set -euo pipefail
 
 netlist=$(realpath "$1")
 scan=${3:-}
+cloned=
+case "$scan" in
+    "" | scan) ;;
+    cloned) scan=scan; cloned=yes ;;
+    *) echo "equiv.sh: unknown netlist kind $scan" >&2; exit 4 ;;
+esac
 
 # eqcheck refuses paths through links and inputs in its own folder, so we work in the real
 # folder and copy every input one level down.
@@ -50,7 +56,13 @@ libraries=$(printf "'%s', " $SLOW_LIBS $MACRO_LIB)
     echo "verilog_design1_top: 'belluno_cfr'"
     echo "verilog_design2_top: 'belluno_cfr'"
     echo "liberty_files: [${libraries%, }]"
-    echo "mode: replace"
+    if [ -n "$cloned" ]; then
+        echo "mode: reset"
+        echo "reset: {rst_n: 0, hresetn: 0}"
+        echo "reset_cycles: 8"
+    else
+        echo "mode: replace"
+    fi
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"

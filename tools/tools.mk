@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQUIV_WALL ?= 1800
+EQUIV_CLONE_WALL ?= 1200
 
 # Layout
 # flow/stages.mk runs each stage's Tcl script as $(PNR) SCRIPT.
@@ -24,4 +25,14 @@ $(EQUIV_DIR)/place/passed: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh
 	rm -f $@
 	mkdir -p $(@D)
 	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh $< $(@D) scan 2>&1 | tee $(@D).log
+	touch $@
+
+# Register copies power up unlike their originals, so the cloned netlist is compared after a reset.
+.PHONY: equiv-clone
+equiv-clone: $(EQUIV_DIR)/clone/passed
+
+$(EQUIV_DIR)/clone/passed: $(CLONE_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh
+	rm -f $@
+	mkdir -p $(@D)
+	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_CLONE_WALL) tools/equiv.sh $< $(@D) cloned 2>&1 | tee $(@D).log
 	touch $@
