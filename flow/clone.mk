@@ -35,7 +35,7 @@ check_fanout_bad: $(PLACE_DEF) $(CHAINS)
 
 # Worst setup path of each pipeline stage, from the routed layout and its SS extraction
 STAGE_DB ?= $(BUILD)/final/belluno_cfr.odb
-STAGE_SPEF ?= $(BUILD)/final/belluno_cfr_ss.spef
+STAGE_SPEF ?= $(BUILD)/final/belluno_cfr.spef
 STAGE_TABLE ?= $(BUILD)/timing/stage_table.rst
 
 .PHONY: stage_table

@@ -174,6 +174,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core size in um, fixed at RTL freeze in place of the derived one")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -181,6 +183,12 @@ def main():
     figures = outline(instances, sizes)
     if figures["macros"] != 4:
         raise SystemExit(f"expected 4 {MACRO} instances, found {figures['macros']}")
+    if args.core:
+        width, height = args.core
+        figures["core_width_um"] = width
+        figures["core_height_um"] = height
+        used = figures["cell_area_scan_um2"] + figures["macro_area_um2"]
+        figures["utilization_pct"] = round(100 * used / (width * height), 2)
 
     core_width = figures["core_width_um"]
     core_height = figures["core_height_um"]

@@ -5,6 +5,10 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 PLACE_DENSITY ?= 0.65
 
+# Core outline in um, fixed at RTL freeze. It was derived from the synthesis of
+# run P3 (16d18c6): 54% with every flop counted as a scan flop, at 1.6:1.
+CORE_SIZE ?= 161.568 101.52
+
 FLOW_DIR := flow
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR := $(BUILD)/pdn
@@ -32,7 +36,7 @@ $(FLOORPLAN_DIR)/belluno_cfr.odb: $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_DIR)/floor
 		$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/common.tcl
 	mkdir -p $(@D)
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST) \
-		--lef $(CELL_LEFS) $(MACRO_LEF) --out $(@D)
+		--lef $(CELL_LEFS) $(MACRO_LEF) --out $(@D) --core $(CORE_SIZE)
 	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 # Power grid

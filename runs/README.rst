@@ -69,6 +69,16 @@ taps and fill.
      - not routed
      - 50,199
      - 9,150
+   * - F1
+     - c4df066
+     - whole sign-off
+     - +31.0
+     - 0
+     - +10.3
+     - 0
+     - 144 (grid)
+     - 54,976
+     - 8,515
    * - S2
      - 3bffbbc at several filter lengths
      - synthesis
@@ -92,3 +102,4 @@ Records
    g1-power-grid
    s2-filter-length
    p3-placement-23-taps
+   f1-first-signoff
