@@ -95,7 +95,8 @@ are described in :doc:`verification`.
        register skew.
      - medium
      - Port registers stay on ungated branches.
-     - Layout run: the sign-off clocks check in both modes (not run yet)
+     - Run F1: the sign-off clocks check passed in both modes, with the port
+       registers within 11 ps of the mean arrival
    * - R12
      - The locked cell figure is twice the estimate, so synthesis might reach
        150,000 cells.
@@ -109,20 +110,23 @@ are described in :doc:`verification`.
      - medium
      - The product stays in carry-save form across its register and the final
        add merges into the accumulate stage.
-     - Placed timing at SS in ``runs/``
+     - Run F1: the accumulate stage ends with +25 ps at SS after routing
+       (the stage timing table)
    * - R14
      - Scan flops left out of the sizing put the 54% outline near 58%.
      - medium
      - The outline is sized from the first synthesis with its flops counted as
        scan flops.
-     - The floorplan check on the placed, scan-inserted design
+     - The floorplan check on the placed, scan-inserted design: outline at
+       54.0% (runs P3 and F1)
    * - R15
      - The SRAM's power would be counted twice if 1.5 mW were added to its
        Liberty figure.
      - medium
      - No macro power is added. The drop analysis takes the Liberty figure,
        which is above the 1.5 mW that the requirements assume.
-     - Sign-off power and drop checks (not run yet)
+     - Run F1: 31.5 mW on the workload, 15.5 mW of it in the four SRAMs from
+       their Liberty view, and a drop of 1.11%
    * - S1
      - Tap and delay lines clocked only by valid stop in empty slots, so later
        samples meet the wrong noise, and samples left in the delay line come
@@ -145,8 +149,8 @@ are described in :doc:`verification`.
      - medium
      - Two plain flops after the reset synchronizer drive every synchronous
        reset and gate enable, so both edges are synchronous.
-     - ``compute_reset``; the sign-off crossings and timing checks (not run
-       yet)
+     - ``compute_reset``; run F1's crossings check, and the cloning stage,
+       which keeps the reset pipeline's first flop single
    * - S4
      - A commit made while another is in flight has no defined outcome, and
        software cannot tell when a deselected profile is idle.
