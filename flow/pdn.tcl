@@ -23,7 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east-west, so the M8 straps drop onto the M5 straps.
 # Both stacks take wider cut pitches than pdngen's own, whose V6 and V8
 # arrays break the deck's spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Every M5 to M8 stack is cut to 8 rows. Its M6 piece runs north-south on an
+# east-west layer, which the deck allows up to 0.64 um (M6.W.2). At 8 rows it
+# is 0.6 um tall, and the V6 and V7 arrays match, so M7 encloses every V7 cut.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
@@ -37,7 +40,7 @@ define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains COR
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 check_power_grid -net VDD
