@@ -2,10 +2,10 @@
 """Four-state run of the RTL top through both resets; no output may be X or Z."""
 
 import argparse
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from simulation import run_bench
 
 
 def main():
@@ -26,33 +26,8 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    file_list = work / "files.f"
-    file_list.write_text("".join(f"{Path(s).resolve()}\n" for s in sources))
-
-    command = [word.format(files=file_list, top="reset_x_tb")
-               for word in shlex.split(args.simulator)]
-    log = work / "reset_x.log"
-    print(" ".join(command))
-    try:
-        with open(log, "w") as handle:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        print(f"FAIL  simulation ran past {args.timeout} s ({log})")
-        return 1
-    except FileNotFoundError as error:
-        print(f"FAIL  {error}")
-        return 1
-
-    text = log.read_text()
-    for line in text.splitlines():
-        if line.startswith(("X/Z", "RESET X")):
-            print(line)
-    if code == 0 and "RESET X PASS" in text and "RESET X FAIL" not in text:
-        return 0
-    if "RESET X" not in text:
-        print(f"FAIL  simulation ended with code {code} before a result ({log})")
-    return 1
+    return run_bench(sources, "reset_x_tb", work, args.simulator, args.timeout,
+                     ("X/Z", "RESET X"), "RESET X")
 
 
 if __name__ == "__main__":

@@ -4,10 +4,10 @@
 import argparse
 import collections
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from simulation import run_bench
 
 CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(L|SL|R)\s")
 MODULE = re.compile(r"^\s*module\s+(\w+)_ASAP7_75t_R\s*\(([^)]*)\)\s*;")
@@ -224,35 +224,10 @@ def main():
     model_files = write_wrappers(args.netlist, models, work / "cells.v")
     write_bench(lengths, work / "scan_shift_tb.sv")
 
-    file_list = work / "files.f"
     sources = [*model_files, work / "cells.v", args.sram_model, args.netlist,
                work / "scan_shift_tb.sv"]
-    file_list.write_text("".join(f"{Path(s).resolve()}\n" for s in sources))
-
-    command = [word.format(files=file_list, top="scan_shift_tb")
-               for word in shlex.split(args.simulator)]
-    log = work / "scan_shift.log"
-    print(" ".join(command))
-    try:
-        with open(log, "w") as handle:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        print(f"FAIL  simulation ran past {args.timeout} s ({log})")
-        return 1
-    except FileNotFoundError as error:
-        print(f"FAIL  {error}")
-        return 1
-
-    text = log.read_text()
-    for line in text.splitlines():
-        if line.startswith(("chain ", "SCAN SHIFT")):
-            print(line)
-    if code == 0 and "SCAN SHIFT PASS" in text and "SCAN SHIFT FAIL" not in text:
-        return 0
-    if "SCAN SHIFT" not in text:
-        print(f"FAIL  simulation ended with code {code} before a result ({log})")
-    return 1
+    return run_bench(sources, "scan_shift_tb", work, args.simulator, args.timeout,
+                     ("chain ", "SCAN SHIFT"), "SCAN SHIFT")
 
 
 if __name__ == "__main__":
