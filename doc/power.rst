@@ -59,6 +59,14 @@ The VDD and VSS straps of a layer lie side by side in each pitch. M6 and M8
 both run east-west, so every M8 strap is joined straight down to the M5 straps
 it crosses by stacked vias. Signals keep M1 to M7, and M7 carries no strap.
 
+Each of these stacks holds 8 rows of cuts at a pitch of 0.078 um, although the
+1.6 um M8 strap has room for about 20. The stack's M6 piece runs north-south on
+a layer that runs east-west, and the deck allows such a piece to be at most
+0.64 um tall (M6.W.2). With 8 rows it is 0.6 um tall. A full stack left a
+1.54 um piece, which pdngen also widens with a DRCFILL shape, and its V7 array
+had one row more than the V6 array below, so the outer V7 cuts lacked their M7
+enclosure (V7.M7.EN.1). The stacks over the SRAMs are cut to 8 rows as well.
+
 The SRAM grid has a halo of 1 um, inside the 2 um placement halo. With a 2 um
 grid halo the core's M5 straps stop short of the last rail beside each SRAM,
 and at the 5.4 um pitch that rail is left without a via.
@@ -131,10 +139,10 @@ per um and is held at points *L* apart drops *i r L² / 8* between them, with
      - M8 strap, 5.4 um
      - 32 uA per um
      - 1.8
-   * - vias from M5 to M8 (about 60 cuts, 1.4 ohm)
+   * - vias from M5 to M8 (8 cuts on each level, 3.5 ohm)
      -
      - 0.35 mA a stack
-     - 0.5
+     - 1.2
    * - M8 strap
      - M9 strap, 5.4 um
      - 65 uA per um
@@ -142,7 +150,7 @@ per um and is held at points *L* apart drops *i r L² / 8* between them, with
    * - total
      -
      -
-     - 3.2 (0.46%)
+     - 3.9 (0.56%)
 
 Two cases need more than the even spread:
 
@@ -154,9 +162,9 @@ Two cases need more than the even spread:
 * An SRAM's 5.5 mA rises through its own 8 M5 straps per net to the three VDD
   M8 straps above it (24 stacks at 0.23 mA each). The longest M5 run is the
   9 um from the north core edge to the top VDD M8 strap over a north SRAM,
-  which drops 3.1 mV. With the stacks and the M8 run to the nearest M9 strap we
-  expect about 4.5 mV on VDD. VSS has four M8 straps over the north SRAMs and a
-  shorter end run. The earlier grid took the SRAM current sideways along M6 for
+  which drops 3.1 mV. The stacks add 0.8 mV, and with the M8 run to the
+  nearest M9 strap we expect about 5 mV on VDD. VSS has four M8 straps over
+  the north SRAMs and a shorter end run. The earlier grid took the SRAM current sideways along M6 for
   6 to 15 um to the nearest core M5 strap, and dropped 29 mV.
 
 Measured drop
@@ -165,7 +173,8 @@ Measured drop
 Each run places one synthesized netlist with the flow from the floorplan, then
 runs the drop analysis on the placed design with the settings below. Every net
 is fed over its M9 pins unless a feed pitch is given, and the supply is 0.7 V.
-The 99th percentile is taken over all 56,113 supply pins on VDD.
+The 99th percentile is taken over all supply pins on VDD (56,113 in the runs
+with full stacks, 52,885 in the rows8 runs, which place a later netlist).
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +196,7 @@ The 99th percentile is taken over all 56,113 supply pins on VDD.
      - 29.5
      - 15.2
    * - drop-0.20
-     - this grid
+     - full stacks
      - ACTIVITY=0.2
      - 47.2
      - 16.1 (2.30%)
@@ -195,7 +204,7 @@ The 99th percentile is taken over all 56,113 supply pins on VDD.
      - 5.2
      - 2.8
    * - drop-0.35
-     - this grid
+     - full stacks
      - ACTIVITY=0.35
      - 60.8
      - 16.7 (2.39%)
@@ -203,21 +212,50 @@ The 99th percentile is taken over all 56,113 supply pins on VDD.
      - 5.2
      - 4.1
    * - drop-gates
-     - this grid
+     - full stacks
      - ACTIVITY=0.35 GATE_POWER=2e-5
      - 60.8
      - 8.4 (1.20%)
      - 4.6 (0.66%)
      - 5.2
      - 4.1
+   * - rows8-0.20
+     - this grid
+     - ACTIVITY=0.2
+     - 45.0
+     - 13.7 (1.96%)
+     - 14.0 (2.00%)
+     - 4.9
+     - 3.4
+   * - rows8-0.35
+     - this grid
+     - ACTIVITY=0.35
+     - 57.7
+     - 14.4 (2.06%)
+     - 14.8 (2.12%)
+     - 4.9
+     - 5.0
+   * - rows8-gates
+     - this grid
+     - ACTIVITY=0.35 GATE_POWER=2e-5
+     - 57.7
+     - 7.7 (1.11%)
+     - 9.0 (1.29%)
+     - 4.9
+     - 5.0
 
 The earlier grid had the M5 straps at 10.8 um, SRAM straps at 2.16 um that
-reached M8 only through M6, and a 2 um SRAM grid halo. In drop-0.20 and
-drop-0.35 the worst point on both nets is the clock gate
-``u_iter1.u_tap_line.u_gate.u_icg``. In drop-gates every clock gate is held
-to 20 uW, about what a gate that drives the first buffers of a tree draws. The
-worst VDD pin is then an input buffer in the top row, at 8.4 mV, which is within
-the 1.5% target.
+reached M8 only through M6, and a 2 um SRAM grid halo. The full-stack runs had
+this grid with a full via stack at each M5 and M8 crossing, which broke the
+deck's rules (see Layers). In every run without GATE_POWER the worst point on
+both nets is the clock gate ``u_iter1.u_tap_line.u_gate.u_icg``. In
+drop-gates and rows8-gates every clock gate is held to 20 uW, about what a
+gate that drives the first buffers of a tree draws. The worst VDD pin is then
+an input buffer in the top row (8.4 mV in drop-gates, 7.7 mV in rows8-gates),
+which is within the 1.5% target. On VSS the worst pin of rows8-gates is also in
+the top row, at 9.0 mV. The 8-row stacks leave the SRAMs about where they were
+(4.9 mV on VDD and 6.1 mV on VSS in rows8-0.35), but the netlists differ, so
+the two sets of runs compare only roughly.
 
 Feed from the parent
 ~~~~~~~~~~~~~~~~~~~~
@@ -261,6 +299,7 @@ feed each strap only at evenly spaced points that include both ends
      - 15.2
      - 18.4
 
+These runs had full stacks and were not repeated with the 8-row stacks.
 A parent that feeds the straps only at the block's north and south edges
 breaks the limit, because each M9 strap then carries 5.4 mA over half the
 block height.
