@@ -79,6 +79,26 @@ taps and fill.
      - 144 (grid)
      - 54,976
      - 8,515
+   * - F2
+     - 43b96c0
+     - whole sign-off
+     - +29.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 54,769
+     - 8,514
+   * - F3
+     - 6c282ad (build of F2)
+     - whole sign-off, SIGNOFF PASS
+     - +29.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 54,769
+     - 8,514
    * - S2
      - 3bffbbc at several filter lengths
      - synthesis
@@ -103,3 +123,5 @@ Records
    s2-filter-length
    p3-placement-23-taps
    f1-first-signoff
+   f2-signoff-after-grid-fix
+   f3-signoff-pass
