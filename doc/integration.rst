@@ -87,6 +87,10 @@ once it is empty.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout: GDS, LEF, Liberty at the
-slow and fast corners, the scan-inserted netlist, SPEF and SDC. The README
-lists which of them come from a signed-off layout and which do not yet.
+The Makefile builds the views from a clean checkout (``make handoff``): GDS,
+LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF and
+SDC. The Liberty views are written one corner to a session, from the SDC
+without its driving cells, so that neither the slow corner's delays nor the
+port drivers leak into the fast view. The SRAMs are black boxes in the GDS.
+The layout that passed sign-off (run F3 in ``runs/``) is the one these targets
+rebuild. The latency measured by the testbench is 250 cycles at 23 taps.
