@@ -16,7 +16,7 @@ POPPY ?= poppy
 
 VERILATOR_BENCH := $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 
-.PHONY: bench bench-poppy model-test cases
+.PHONY: bench bench-sim model-test cases
 
 $(VERILATOR_BENCH): $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
@@ -40,7 +40,7 @@ bench: $(VERILATOR_BENCH)
 	    grep "^FIGURE" $$log || true; \
 	done; exit $$failed
 
-bench-poppy: $(RTL_FILES) $(BENCH_FILES)
+bench-sim: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(SIM_BUILD)/poppy
 	@printf "%s\n" $(RTL_FILES) $(BENCH_FILES) > $(SIM_BUILD)/poppy/files.f
 	@failed=0; for test in $(BENCH_TESTS); do \
