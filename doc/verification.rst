@@ -85,7 +85,7 @@ iteration and the old one in the other, and for the outputs within
 ``16M + 8`` cycles of a threshold change.
 
 All eight runs pass in Verilator (``make bench``) and in the simulator
-(``make bench-poppy``), and the sign-off command's bench check passes on them.
+(``make bench-sim``), and the sign-off command's bench check passes on them.
 The runs take 2.4 to 6 s together in Verilator and 6 to 25 s in the
 simulator, depending on the load of the machine, as those two targets report.
 A deliberately wrong model (centre tap twice, no gain in the compare, rounding
