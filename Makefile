@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-TAPS ?= 23
+TAPS ?= 31
 THREADS ?= 4
 BUILD ?= build
 

@@ -39,8 +39,9 @@ are described in :doc:`verification`.
      - high
      - The centre pair passes its sample once, with a zero difference, and
        ``b`` of the centre coefficient is ignored.
-     - ``profile`` (impulse response at the built length of 23 taps); the
-       model's unit tests at 31 and 23 taps
+     - ``profile`` (impulse response with distinct coefficients at the built
+       length of 31 taps, ``b`` of the centre coefficient set); the model's
+       unit tests at 31, 23 and 15 taps
    * - R4
      - The vectoring output is ``K r``, so ``|x| = 0.5`` clips against
        ``T = 0.7``.
@@ -103,7 +104,7 @@ are described in :doc:`verification`.
      - high as reported
      - Not adopted. The figure is a ceiling on synthesis variation. The size
        is set by ``TAPS``, chosen from the first synthesis.
-     - Run records S1 and S2 in ``runs/``: 23 taps come nearest 50,000 cells
+     - Run records S1, S2 and S3 in ``runs/``: 31 taps come nearest 50,000 cells in S3
    * - R13
      - A 16 x 13 multiply with its final add is about 60 ps short at SS in
        LVT.

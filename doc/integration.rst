@@ -65,7 +65,7 @@ Programming
 -----------
 
 After power-up, with both resets applied and released, the block passes
-samples through unchanged with latency ``L`` (250 cycles at 23 taps) once
+samples through unchanged with latency ``L`` (314 cycles at 31 taps) once
 ``STATUS.ready`` reads 1. A typical sequence to start clipping is:
 
 1. Write the coefficients of each filter into an idle profile (for example
@@ -93,4 +93,4 @@ SDC. The Liberty views are written one corner to a session, from the SDC
 without its driving cells, so that neither the slow corner's delays nor the
 port drivers leak into the fast view. The SRAMs are black boxes in the GDS.
 The layout that passed sign-off (run F3 in ``runs/``) is the one these targets
-rebuild. The latency measured by the testbench is 250 cycles at 23 taps.
+rebuild. The latency measured by the testbench is 314 cycles at 31 taps.

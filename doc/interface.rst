@@ -124,7 +124,7 @@ Input stream
 
 A valid on ``s_axis`` is accepted, ignored or dropped as the slot-grid table
 of :doc:`spec` says. A dropped sample sets ``STATUS.grid_error``. An accepted
-sample leaves ``L = 66 + 8 * TAPS`` cycles later (250 at 23 taps). Between
+sample leaves ``L = 66 + 8 * TAPS`` cycles later (314 at 31 taps). Between
 bursts the block re-aligns to the first valid once it is empty, so a stream
 may start at any cycle. Within a burst, valids must keep to the 8-cycle grid,
 and any slot may be left out.

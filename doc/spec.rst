@@ -68,11 +68,11 @@ Latency
 An accepted sample presented on ``s_axis`` in cycle ``t`` leaves on ``m_axis``
 in cycle ``t + L``, with
 
-    L = 66 + 8 * TAPS    (250 at 23 taps)
+    L = 66 + 8 * TAPS    (314 at 31 taps)
 
 ``TAPS`` is the filter length, odd, from 15 to 31. The block is built with
-23 taps, the length whose design comes nearest the planned 50,000 cells (run
-record S2 in ``runs/``). The latency is two
+31 taps, the length whose design comes nearest the planned 50,000 cells (run
+record S3 in ``runs/``). The latency is two
 iterations of ``36 + 8 * M`` cycles, where ``M = (TAPS - 1) / 2`` is the
 filters' group delay in slots, plus the input and output port registers. The
 specification's limit is 320 cycles at 31 taps, 16 fewer for every two taps
@@ -177,8 +177,9 @@ multipliers. In slot phase ``φ``, MAC ``u`` takes pair ``p = 2φ + u``, so both
 halves of SRAM word ``φ`` are used in one cycle. At 15 taps a carrier has one
 MAC, which takes pair ``φ`` from half ``φ mod 2`` of word ``φ / 2``. Pairs above
 ``M`` contribute zero. The block has 32 multipliers from 17 to 31 taps. At the
-built length of 23 taps ``M`` is 11, a profile holds 12 coefficients in its
-first 6 words, and both MACs are idle in phases 6 and 7.
+built length of 31 taps ``M`` is 15, a profile holds 16 coefficients in all 8
+words, and both MACs are busy in every phase. The centre pair ``p = M`` is
+then MAC 1's pair in phase 7.
 
 Cycle numbers below count from the cycle ``a`` in which a sample is presented
 at the iteration's input, and ``W = a + 21 + 8M`` is the first cycle in which
@@ -272,7 +273,7 @@ A threshold applies from the first sample that reaches the compare (clipper
 stage 10) after the set is taken. An output also carries the filtered noise of
 its ``M`` neighbours on either side, in both iterations, so outputs near a
 change mix noise clipped under the old and the new thresholds. Every sample
-presented at least ``16M + 8`` cycles (184 at 23 taps) after the take is
+presented at least ``16M + 8`` cycles (248 at 31 taps) after the take is
 processed with the new thresholds alone. A profile applies from the first window whose
 address register takes phase 0 after it. Iteration 1 and iteration 2 take the
 set in the same cycle, so for up to one iteration's latency a sample can meet

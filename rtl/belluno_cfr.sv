@@ -1,7 +1,7 @@
 // Belluno-CFR top: reset pipe, two clip-and-filter iterations, output register,
 // settings path and observation pipe.
 module belluno_cfr #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic         clk,
     input  logic         rst_n,

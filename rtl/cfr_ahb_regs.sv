@@ -4,7 +4,7 @@
 // get the two-cycle ERROR response and change nothing. Coefficient writes go
 // straight to the SRAM write port during the data phase.
 module cfr_ahb_regs #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic        hclk,
     input  logic        hresetn,

@@ -1,6 +1,6 @@
 // Delays the iteration's input sample by M + 5 slots to meet the filtered noise
 module cfr_delay_line #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic        clk,
     input  logic        rst,

@@ -5,7 +5,7 @@
 // in carry-save form for one cycle and merges them into the accumulators in a
 // single carry-propagate add, then the two MACs are summed and registered.
 module cfr_filter_bank #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic        clk,
     input  logic        rst,

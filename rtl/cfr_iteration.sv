@@ -1,6 +1,6 @@
 // One clip-and-filter iteration: clipper, tap line, two carrier filters, delay line and subtractor
 module cfr_iteration #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic        clk,
     input  logic        rst,

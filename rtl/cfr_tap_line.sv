@@ -4,7 +4,7 @@
 // register the sum and difference of the two taps, so the MACs see one pair
 // per phase. The phase and the accumulator clear are broadcast from here too.
 module cfr_tap_line #(
-    parameter int TAPS = 23
+    parameter int TAPS = 31
 ) (
     input  logic        clk,
     input  logic        rst,

@@ -109,6 +109,16 @@ taps and fill.
      - 
      - see record
      - 
+   * - S3
+     - c1c57d4 at 31, 29, 25 and 23 taps
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - 
 
 Records
 -------
@@ -125,3 +135,4 @@ Records
    f1-first-signoff
    f2-signoff-after-grid-fix
    f3-signoff-pass
+   s3-filter-length-frozen-rtl

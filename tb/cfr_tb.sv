@@ -3,7 +3,7 @@
 
 module tb;
 
-    localparam int CASE_TAPS = 23;
+    localparam int CASE_TAPS = 31;
     localparam int MAX_ENTRIES = 4096;
     localparam int HUNT_STARTS = 6;
     localparam int HUNT_DEPTH = 32;
