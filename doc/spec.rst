@@ -390,9 +390,12 @@ The data flows from west to east. Iteration 1 fills the west half of the core
 and iteration 2 the east half. In each half the clipper sits at the west end,
 the tap line and delay line run east along the middle, carrier 0's MACs lie
 north of them and carrier 1's south, and the subtractor sits at the east end.
-Each SRAM stands flush against the north (carrier 0) or south (carrier 1) core
+Each SRAM stands against the north (carrier 0) or south (carrier 1) core
 edge just east of its iteration's clipper, with its pin edge facing east into
-its MAC array, and keeps a 2 um halo.
+its MAC array, and keeps a 2 um halo. Its pins lie on M4 tracks when its
+origin is a multiple of the 0.048 um track pitch. The south SRAMs sit on the
+core edge, which is such a multiple, and the north SRAMs stand up to one pitch
+below it.
 
 The observation bus enters on the north edge and leaves on the south edge in a
 band about 30 um wide, centred on the boundary between the iterations, where
@@ -401,8 +404,34 @@ sits near the north edge and its second near the south edge. The west edge
 carries the input stream at its middle, AHB-Lite north of it, and clocks,
 resets and test ports south of it. The east edge carries the output stream.
 
-The outline is a rectangle of 1.6:1, long side east-west, sized for 54%
-utilization from the first synthesis with every flop counted as a scan flop.
+The die is a rectangle of 1.6:1, long side east-west, and the core inside it
+is sized for 54% utilization from the synthesis with every flop counted as a
+scan flop. At 31 taps (run S3) the cells take 8,061.0 um2 that way and the
+four SRAMs 1,123.6 um2, so the core needs 17,008.5 um2. With the core margin
+``m = 2.16`` um on every side, a die of height ``h`` and width ``1.6 h`` has a
+core of ``(1.6 h - 2m)(h - 2m)``, which gives ``h = 106.62`` um. The core height
+is then rounded to whole rows of 0.27 um and the width to sites of 0.054 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, 3,080 sites by 379 rows
+     - 166.32
+     - 102.33
+     - 17,019.5
+   * - Die
+     - 170.64
+     - 106.65
+     - 18,198.8
+
+The die is 1.600:1 and the core starts at 53.97%. The outline was fixed at
+the RTL freeze, and the floorplan and scan check holds the die's aspect within
+0.5% and the starting utilization within 53.8% to 54.2%.
+
 Cells are LVT, with SLVT on critical paths for at most 35% of the cell
 count. After placement no datapath register drives more than 24 loads. Signals
 route on M1 to M7. The power grid has M1 and M2 rails, straps on M5

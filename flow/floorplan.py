@@ -9,9 +9,6 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-# Eight rows, which is also a whole number of M4 tracks, so that an SRAM flush
-# with the north edge keeps its pins on track.
-HEIGHT_STEP = 2.16
 CORE_MARGIN = 2.16
 UTILIZATION = 0.54
 ASPECT = 1.6
@@ -78,9 +75,15 @@ def outline(instances, sizes):
             flops += 1
         elif master in sizes:
             cell_area += sizes[master][0] * sizes[master][1]
+    # The die, core plus margin, is 1.6:1. Its height solves
+    # (ASPECT h - 2 m)(h - 2 m) = core area, and the core is then snapped to rows and sites.
     core_area = (cell_area + macro_area) / UTILIZATION
-    height = snap(math.sqrt(core_area / ASPECT), HEIGHT_STEP)
-    width = snap(core_area / height, 2 * SITE_WIDTH)
+    margin = 2 * CORE_MARGIN
+    b = (ASPECT + 1) * margin
+    c = margin * margin - core_area
+    die_height = (b + math.sqrt(b * b - 4 * ASPECT * c)) / (2 * ASPECT)
+    height = snap(die_height - margin, ROW_HEIGHT)
+    width = snap(ASPECT * (height + margin) - margin, SITE_WIDTH)
     return {
         "cell_area_scan_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),

@@ -38,7 +38,9 @@ foreach inst $srams {
     set width [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
     set west [expr {$iteration == 1 ? $core_llx : $core_mid_x}]
     set x [expr {round(($west + $clipper_column) / 0.054) * 0.054}]
-    set y [expr {$carrier == 0 ? $core_ury - $height : $core_lly}]
+    # The SRAM's pins lie on M4 tracks when its origin is a whole number of track pitches
+    # (0.048 um), so the north SRAM stands up to one pitch below the core edge.
+    set y [expr {$carrier == 0 ? floor(($core_ury - $height) / 0.048 + 1e-6) * 0.048 : $core_lly}]
     place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
     create_blockage -inst $name -region [list \

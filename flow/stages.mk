@@ -6,8 +6,9 @@ PYTHON ?= python3
 PLACE_DENSITY ?= 0.65
 
 # Core outline in um, fixed at RTL freeze. It was derived from the synthesis of
-# run P3 (16d18c6): 54% with every flop counted as a scan flop, at 1.6:1.
-CORE_SIZE ?= 161.568 101.52
+# run S3 at 31 taps (8c122eb): 54% with every flop counted as a scan flop, in a
+# 1.6:1 die.
+CORE_SIZE ?= 166.32 102.33
 
 FLOW_DIR := flow
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -74,7 +75,7 @@ FLOORPLAN_CHECK_CHAINS ?= $(CHAINS)
 
 check_floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_CHAINS)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --chains $(FLOORPLAN_CHECK_CHAINS) \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --outline $(FLOORPLAN_DIR)/outline.json \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --area $(SYNTH_DIR)/area.json \
 		--flow $(FLOW_DIR)
 
 # The check must fail on a layout with known faults
@@ -82,9 +83,12 @@ BAD_CASE := tests/cases/check_floorplan_bad
 check_floorplan_bad:
 	mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_floorplan.py --def $(BAD_CASE)/placed.def --chains $(BAD_CASE)/chains.txt \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow $(FLOW_DIR) > $(BUILD)/check_floorplan_bad.log
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --area $(BAD_CASE)/area.json --flow $(FLOW_DIR) \
+		> $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  die 171.612 x 108.000 um, aspect 1.5890" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  core 167.292 x 103.680 um starts at 51.05%" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  u_iter1.u_bank1.u_ram.u_macro orientation N" $(BUILD)/check_floorplan_bad.log
-	grep -q "^FAIL  u_iter2.u_bank0.u_ram.u_macro flush with the north" $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  u_iter2.u_bank0.u_ram.u_macro within one M4 pitch of the north" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  1 cells inside an SRAM" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  1 stream out pins on the east edge" $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL  observation in pins from" $(BUILD)/check_floorplan_bad.log

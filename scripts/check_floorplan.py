@@ -11,8 +11,9 @@ from pathlib import Path
 MACRO = "fakeregfile_128x64"
 HALO = 2.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.03
-OUTLINE_UTILIZATION = (53.0, 55.0)
+ASPECT_TOLERANCE = 0.005
+START_UTILIZATION = (53.8, 54.2)
+M4_PITCH = 0.048
 PLACED_UTILIZATION_MAX = 70.0
 OBS_BAND = 30.0
 CLOCK_CHAINS = range(1, 8)
@@ -126,21 +127,27 @@ def driver_source(net, design, index, depth=0, inverted=False):
     return None
 
 
-def check_outline(report, design, outline):
+def check_outline(report, design, sizes, area):
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_width / die_height
+    report.check(die_width > die_height and abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+                 f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f} "
+                 f"(target {ASPECT} east-west, within {100 * ASPECT_TOLERANCE:.1f}%)")
+
     rows = design["rows"]
     heights = sorted({round(r[1], 4) for r in rows})
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
     core = [min(r[0] for r in rows), heights[0],
             max(r[0] + r[2] * r[3] for r in rows), heights[-1] + row_height]
     width, height = core[2] - core[0], core[3] - core[1]
-    report.check(width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-                 f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f} "
-                 f"(target {ASPECT} east-west)")
-    if outline:
-        low, high = OUTLINE_UTILIZATION
-        report.check(low <= outline["utilization_pct"] <= high,
-                     f"outline sized for {outline['utilization_pct']}% with scan flops "
-                     f"(target {low} to {high})")
+    macros = sum(1 for value in design["components"].values() if value[0] == MACRO)
+    used = area["scan_counted_area_um2"] + macros * sizes[MACRO][0] * sizes[MACRO][1]
+    utilization = 100 * used / (width * height)
+    low, high = START_UTILIZATION
+    report.check(low <= utilization <= high,
+                 f"core {width:.3f} x {height:.3f} um starts at {utilization:.2f}% with "
+                 f"scan flops and SRAMs (target {low} to {high})")
     return core
 
 
@@ -176,9 +183,12 @@ def check_macros(report, design, sizes, grid, core):
         report.check(x - west >= 4 * HALO and x - west <= (east - west) / 2,
                      f"{name} stands {x - west:.1f} um east of its half's west edge, past the clipper")
         if carrier == "0":
-            report.check(abs(y + height - core[3]) < 1e-3, f"{name} flush with the north core edge")
+            report.check(-1e-3 < core[3] - (y + height) < M4_PITCH,
+                         f"{name} within one M4 pitch of the north core edge")
         else:
             report.check(abs(y - core[1]) < 1e-3, f"{name} flush with the south core edge")
+        report.check(abs(y / M4_PITCH - round(y / M4_PITCH)) < 1e-6,
+                     f"{name} origin y {y:.3f} on the M4 track pitch, so its pins lie on tracks")
         report.check(orient in EAST_FACING, f"{name} orientation {orient} puts its pins east")
         report.check(all(abs(value / grid - round(value / grid)) < 1e-6 for value in (x, y)),
                      f"{name} on the {grid} um manufacturing grid")
@@ -324,7 +334,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--outline")
+    parser.add_argument("--area", required=True,
+                        help="synthesis figures, with the cell area counted with scan flops")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/belluno_cfr.limits.toml")
     args = parser.parse_args()
@@ -333,10 +344,10 @@ def main():
     limits = tomllib.loads(Path(args.limits).read_text())
     sizes, grid = read_lefs(args.lef)
     design = parse_def(args.def_file)
-    outline = json.loads(Path(args.outline).read_text()) if args.outline else None
+    area = json.loads(Path(args.area).read_text())
 
     top_layer = check_layers(report, args.flow, limits)
-    core = check_outline(report, design, outline)
+    core = check_outline(report, design, sizes, area)
     check_utilization(report, design, sizes, core)
     check_macros(report, design, sizes, grid, core)
     check_pins(report, design, core, top_layer)

@@ -89,3 +89,11 @@ max = 8.0
 figure = "latency_margin_cycles"
 value = "320 - 8 * (31 - bench_taps) - bench_latency_cycles"
 min = 0
+
+# outline, fixed at RTL freeze: 54% starting utilization at 1.6:1
+# 9,184.6 um2 of cells and SRAMs at 31 taps, flops counted as scan flops,
+# over 0.54 gives a 17,008.5 um2 core; with the 2.16 um core margin a 1.6:1
+# die is 18,190 um2, and 50 um2 is left for snapping to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 18240.0
