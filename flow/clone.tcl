@@ -325,6 +325,7 @@ proc clone_register {register} {
 # gain loads in turn. Passes go on until no register is over the limit.
 set clone_list [open $clone_dir/clones.tsv w]
 puts $clone_list "register\tloads\tcopies"
+set cloned [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set over {}
     foreach inst [$block getInsts] {
@@ -354,8 +355,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         if {![dict exists $chain_of $name]} {
             error "$name is on no scan chain"
         }
+        set slack [get_property [get_pins $name/QN] slack_max]
         lassign [clone_register $register] loads copies
         puts $clone_list "$name\t$loads\t[llength $copies]"
+        dict set cloned $name [list $loads $copies $slack]
         lassign [dict get $chain_of $name] chain clock
         set flops [dict get $chains $chain]
         set position [lsearch -exact $flops $name]
@@ -490,6 +493,27 @@ foreach clock {clk hclk} {
     puts "$clock: WNS $wns -> $wns_after ps, TNS $tns -> $tns_after ps"
 }
 close $summary
+
+# Loads and slack of each copied register, the worst over the original and its copies
+set copy_report [open $clone_dir/clone_slack.tsv w]
+puts $copy_report "register\tloads_before\tcopies\tloads_after\tslack_before_ps\tslack_after_ps"
+dict for {name record} $cloned {
+    lassign $record loads copies slack_before
+    set loads_after 0
+    set slack_after ""
+    foreach member [concat [list $name] $copies] {
+        set cells {}
+        set count [llength [tree_leaves [output_net [$block findInst $member]] 0 cells]]
+        set loads_after [expr {max($loads_after, $count)}]
+        set slack [get_property [get_pins $member/QN] slack_max]
+        if {$slack_after eq "" || $slack < $slack_after} {
+            set slack_after $slack
+        }
+    }
+    puts $copy_report [format "%s\t%d\t%d\t%d\t%.1f\t%.1f" $name $loads [llength $copies] \
+        $loads_after $slack_before $slack_after]
+}
+close $copy_report
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end \
     > $clone_dir/endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} \
