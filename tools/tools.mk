@@ -27,12 +27,14 @@ $(EQUIV_DIR)/place/passed: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh
 	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_WALL) tools/equiv.sh $< $(@D) scan 2>&1 | tee $(@D).log
 	touch $@
 
-# Register copies power up unlike their originals, so the cloned netlist is compared after a reset.
+# The cloned netlist is proved against the placed one, which equiv-place proves against the RTL.
 .PHONY: equiv-clone
 equiv-clone: $(EQUIV_DIR)/clone/passed
 
-$(EQUIV_DIR)/clone/passed: $(CLONE_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh
+$(EQUIV_DIR)/clone/passed: $(CLONE_NETLIST) $(PLACE_NETLIST) $(EQUIV_DIR)/place/passed tools/equiv.sh \
+		scripts/merge_clones.py
 	rm -f $@
 	mkdir -p $(@D)
-	STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_WALL=$(EQUIV_CLONE_WALL) tools/equiv.sh $< $(@D) cloned 2>&1 | tee $(@D).log
+	EQUIV_WALL=$(EQUIV_CLONE_WALL) tools/equiv.sh $< $(@D) cloned $(PLACE_NETLIST) $(CLONE_DIR)/clones.tsv \
+		2>&1 | tee $(@D).log
 	touch $@
