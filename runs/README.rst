@@ -119,6 +119,26 @@ taps and fill.
      - 
      - see record
      - 
+   * - P4
+     - a620698 (31 taps, S3's netlist)
+     - detailed placement
+     - +15.3
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 51,849
+     - 
+   * - F4
+     - a620698 (P4's build)
+     - whole sign-off, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 57,171
+     - 8,865
 
 Records
 -------
@@ -136,3 +156,5 @@ Records
    f2-signoff-after-grid-fix
    f3-signoff-pass
    s3-filter-length-frozen-rtl
+   p4-placement-31-taps
+   f4-signoff-31-taps
