@@ -62,7 +62,7 @@ include tools/tools.mk
 # Checks of our own
 include scripts/checks.mk
 
-# Hand-off views: GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF, and an SDC for each mode
 .PHONY: handoff
 handoff: gds views final_image
 
@@ -76,5 +76,5 @@ FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/
 .PHONY: signoff
 signoff: handoff
 	signoff run signoff/belluno_cfr.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
-	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone
+	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone check_views
 	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan

@@ -12,6 +12,7 @@ VIEWS_DIR := $(BUILD)/views
 FINAL_DEF := $(FINAL_DIR)/belluno_cfr.def
 FINAL_GDS := $(FINAL_DIR)/belluno_cfr.gds
 VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
 
 ROUTE_ENV = $(STAGE_ENV) CTS_INPUT=$(CTS_INPUT)
 
@@ -22,7 +23,8 @@ eco: $(ECO_DIR)/belluno_cfr.odb
 final: $(FINAL_DIR)/belluno_cfr.odb
 gds: $(FINAL_GDS)
 final_image: $(FINAL_DIR)/layout.png
-views: $(VIEWS_DIR)/belluno_cfr.lef $(VIEWS_DIR)/belluno_cfr.v $(VIEWS_DIR)/belluno_cfr.sdc \
+views: $(VIEWS_DIR)/belluno_cfr.lef $(VIEWS_DIR)/belluno_cfr.v \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/belluno_cfr_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/belluno_cfr_$(corner).lib $(VIEWS_DIR)/belluno_cfr_$(corner).spef)
 
 # Clock trees and repair
@@ -79,7 +81,14 @@ $(VIEWS_DIR)/belluno_cfr_%.spef: $(FINAL_DIR)/belluno_cfr.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/belluno_cfr.lef $(VIEWS_DIR)/belluno_cfr.v $(VIEWS_DIR)/belluno_cfr.sdc &: \
-		$(FINAL_DIR)/belluno_cfr.odb $(FINAL_DIR)/belluno_cfr.spef $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/belluno_cfr.lef $(VIEWS_DIR)/belluno_cfr.v &: $(FINAL_DIR)/belluno_cfr.odb $(FLOW_DIR)/views.tcl
 	mkdir -p $(@D)
 	$(STAGE_ENV) VIEW=abstract $(PNR) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+# One SDC a mode, named by the mode
+$(VIEWS_DIR)/belluno_cfr_func.sdc: $(SDC_FILE)
+$(VIEWS_DIR)/belluno_cfr_shift.sdc: $(SHIFT_SDC_FILE)
+$(VIEWS_DIR)/belluno_cfr_%.sdc: $(FINAL_DIR)/belluno_cfr.odb $(FINAL_DIR)/belluno_cfr.spef $(FLOW_DIR)/views.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(filter %.sdc,$^) \
+		$(PNR) $(FLOW_DIR)/views.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$*.log

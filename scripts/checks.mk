@@ -74,3 +74,35 @@ clock_tree_report: $(CLOCK_TREE_DB) scripts/clock_tree_report.tcl
 		$(PNR) scripts/clock_tree_report.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
 		|| { tail -n 20 $(CHECKS_DIR)/clock_tree.log; exit 1; }
 	cat $(CHECKS_DIR)/clock_tree.rpt
+
+# Hand-off views read back
+# OpenROAD reads them rather than the router that wrote them, as the chip
+# integration team will.
+VIEW_CHECK_DIR := $(CHECKS_DIR)/views
+VIEW_CHECK_ARGS = --netlist $(VIEWS_DIR)/belluno_cfr.v --gds $(FINAL_GDS) \
+	--lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/belluno_cfr_$(corner).lib) \
+	--spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/belluno_cfr_$(corner).spef) \
+	--sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/belluno_cfr_$(mode).sdc) \
+	--platform-libs $(PLATFORM_DIR)/lib --timer "$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)"
+VIEW_FILES = $(VIEWS_DIR)/belluno_cfr.lef $(VIEWS_DIR)/belluno_cfr.v $(FINAL_GDS) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/belluno_cfr_$(corner).lib $(VIEWS_DIR)/belluno_cfr_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/belluno_cfr_$(mode).sdc)
+
+.PHONY: check_views check_views_bad
+check_views: $(VIEW_FILES) scripts/check_views.py scripts/check_views.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	FLOW_DIR=$(FLOW_DIR) $(KLAYOUT_PYTHON) scripts/check_views.py --lef $(VIEWS_DIR)/belluno_cfr.lef \
+		$(VIEW_CHECK_ARGS) --work $(VIEW_CHECK_DIR) 2>&1 | tee $(CHECKS_DIR)/views.log
+
+# The check must fail on a LEF that has lost a pin
+check_views_bad: $(VIEW_FILES) scripts/check_views.py scripts/check_views.tcl
+	mkdir -p $(VIEW_CHECK_DIR)_bad
+	awk '/^  PIN m_axis_tvalid$$/ { skip = 1 } !skip { print } /^  END m_axis_tvalid$$/ { skip = 0 }' \
+		$(VIEWS_DIR)/belluno_cfr.lef > $(VIEW_CHECK_DIR)_bad/belluno_cfr.lef
+	! FLOW_DIR=$(FLOW_DIR) $(KLAYOUT_PYTHON) scripts/check_views.py --lef $(VIEW_CHECK_DIR)_bad/belluno_cfr.lef \
+		$(VIEW_CHECK_ARGS) --work $(VIEW_CHECK_DIR)_bad > $(CHECKS_DIR)/views_bad.log 2>&1
+	grep -Eq "^FAIL  Liberty ss: [0-9]+ pins of belluno_cfr against [0-9]+ LEF signal pins: 1 without a LEF pin \(m_axis_tvalid\)$$" \
+		$(CHECKS_DIR)/views_bad.log
+	grep -Eq "^FAIL  netlist: [0-9]+ ports of belluno_cfr against [0-9]+ LEF signal pins: 1 without a LEF pin \(m_axis_tvalid\)$$" \
+		$(CHECKS_DIR)/views_bad.log
+	grep -q "^VIEWS FAIL" $(CHECKS_DIR)/views_bad.log
