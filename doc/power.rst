@@ -299,7 +299,11 @@ feed each strap only at evenly spaced points that include both ends
      - 15.2
      - 18.4
 
-These runs had full stacks and were not repeated with the 8-row stacks.
+These runs had full stacks. At 31 taps, with the 8-row stacks and the 1.6:1
+die, feed-26-gates was run again on the placement of run P4 (59.4 mW): with 5
+points 25.2 um apart on each of the 15 straps of a net, VDD dropped 9.7 mV
+(1.38%), VSS 12.2 mV (1.74%), the worst SRAM 6.6 mV on VDD and 8.9 mV on VSS,
+and the 99th percentile was 6.1 mV on VDD.
 A parent that feeds the straps only at the block's north and south edges
 breaks the limit, because each M9 strap then carries 5.4 mA over half the
 block height.
