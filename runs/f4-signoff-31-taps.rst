@@ -40,7 +40,7 @@ and the placed one against the RTL.
      - +4.42 ns
    * - Clock insertion at SS, skew, port register offset
      - 191.9 ps, 23.0 ps, 9.9 ps
-     - 196.0 ps, 21.5 ps, 9.9 ps
+     - 196.0 ps, 21.7 ps, 10.1 ps
    * - Die, core
      - 17,557.6 um2 (1.567:1), 16,402.4 um2
      - 18,198.8 um2 (1.600:1), 17,019.5 um2
@@ -69,7 +69,7 @@ and the placed one against the RTL.
 The die and core figures count a die of 170.64 x 106.65 um. The rtl check
 rests 237 of 31,370 compare points, all in the clipper's CORDIC stages, on
 20,000 random cycles, while the equiv check proved the final netlist against
-the synthesized one in full. The mutant survivors are those that
-:doc:`../doc/verification` lists. The build reused the synthesis of run S3, so
+the synthesized one in full. The mutant survivors are the six that the
+verification plan lists under Mutants. The build reused the synthesis of run S3, so
 this run is not from an empty folder. The release run repeats it from a clean
 checkout.

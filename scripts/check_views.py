@@ -11,6 +11,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from check_floorplan import Report as FloorplanReport
+
 TOP = "belluno_cfr"
 BLOCKED_LAYERS = [f"M{number}" for number in range(1, 8)]
 SUPPLY_LAYER = "M9"
@@ -38,15 +40,7 @@ RECORDS = {"block": 3, "pin": 3, "shape": 6, "obstruction": 5, "libpin": 3, "arc
            "port": 2, "master": 2, "slack": 4, "end": 0}
 
 
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, passed, text):
-        print(("PASS  " if passed else "FAIL  ") + text)
-        if not passed:
-            self.failures += 1
-
+class Report(FloorplanReport):
     def line(self, text):
         print("      " + text)
 
