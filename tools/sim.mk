@@ -7,7 +7,7 @@ BENCH_FILES ?= $(BENCH_MODELS) tb/cfr_tb.sv
 BENCH_PERIOD_NS ?= 0.889
 BENCH_SEED ?= 1
 BENCH_TIMEOUT ?= 300
-SIM_BUILD ?= build/tb
+SIM_BUILD ?= $(BUILD)/tb
 PYTHON ?= python3
 
 VERILATOR ?= verilator
