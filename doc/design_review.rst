@@ -168,6 +168,63 @@ are described in :doc:`verification`.
        reset waits until any earlier request must have been taken.
      - ``fabric_reset`` (reset during a transfer)
 
+A later review of the closed 23-tap design added T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - T1
+     - The filter length was chosen on cell counts from before the accumulate
+       stage was shortened. The same RTL gives 48,069 cells at 23 taps and
+       49,868 at 31, so 31 is nearest 50,000, and the centre tap of R3 was
+       tested only in the model.
+     - medium
+     - ``TAPS`` is 31, chosen again from a synthesis of the frozen RTL at 31,
+       29, 25 and 23 taps.
+     - Run S3 in ``runs/``; every testbench run at 31 taps, ``FIGURE taps
+       31`` and ``FIGURE latency_cycles 314``; ``profile`` (centre-tap
+       impulse on the RTL)
+   * - T2
+     - The core was 1.6:1 and the margin was added around it, so the die
+       that integration sees was 1.567:1.
+     - low
+     - The die is derived at 1.6:1 and the core inside it at 54% (specification,
+       Floorplan).
+     - Floorplan and scan check (die aspect within 0.5%, start within 53.8% to
+       54.2%), and its bad case with a 1.589:1 die
+   * - T3
+     - The equivalence check of the netlist after register cloning against
+       the RTL ends undecided.
+     - medium
+     - The cloned netlist is proved against the placed netlist, which is
+       proved against the RTL. Every copy is paired with its original, the
+       netlist with the copies merged back is proved equal to the placed one,
+       and a second step proves that every copy loads what its original
+       loads.
+     - ``make equiv-clone`` in CI and in ``make signoff`` (618 copies of 508
+       registers in run F4's build, 19 s); it failed on a copy with its data
+       input moved, and on a gate changed outside the copies
+   * - T4
+     - The mutant that loads the compute-side settings in every cycle
+       survives, although it moves the cycle in which a committed set takes
+       effect, which the specification fixes at the take.
+     - medium
+     - The testbench plans a commit whose take falls in a known cycle, from
+       the clock edges it drives and the steps of the settings transfer, and
+       compares every output with the model, in which the new threshold
+       applies from the first sample compared after the take. The other
+       survivors named with it (an empty slot's zero, clipper stage 20, a tap
+       above ``M`` after a reset) change nothing at the ports, as the
+       verification plan argues under Mutants.
+     - ``settings`` (the planned take, which fails on the mutant with 31
+       mismatching outputs); the sign-off mutant check of run F5
+
 The two iterations take a new set in the same cycle, but a sample already in
 flight can have met the old set in iteration 1 and meets the new one in
 iteration 2. The specification states this, and the testbench does not

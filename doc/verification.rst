@@ -12,7 +12,9 @@ files say so in their first line and are never edited by hand.
 The model has unit tests of its own (``make model-test``): ties of the
 rounding in both directions, an impulse that reproduces the coefficients with
 the centre tap once, the quadrant fold, magnitudes just below and above a
-threshold, ``K*T``, and an empty slot that enters each iteration as zero.
+threshold, ``K*T``, an empty slot that enters each iteration as zero, and a
+set taken in mid-stream, whose thresholds apply from the first sample that
+reaches each iteration's compare after the take.
 
 Testbench
 ---------
@@ -50,7 +52,7 @@ or ``BENCH FAIL``.
        the whole 16-bit range (``b[M]`` included). The first clips the whole
        square at 0.9 and 1.0, the second every sample of a square scaled to
        1/8 at 0 and then at 0.6. The filtered noise of such a profile is
-       large, and these thresholds keep 945 and 1318 of the 1500 outputs off
+       large, and these thresholds keep 819 and 1100 of the 1500 outputs off
        the rails in both iterations (``make cases``), so that most products
        reach the outputs.
    * - ``grid``
@@ -77,12 +79,23 @@ or ``BENCH FAIL``.
        during a settings transfer with a write in the first cycle after it.
    * - ``settings``
      - A commit while a transfer is in flight, a commit during the reload after
-       a compute reset, and the clear of ``grid_error``.
+       a compute reset, and the clear of ``grid_error``. Last, threshold 1 is
+       lowered from 0.75 to 0.5 by a commit whose take falls in a planned
+       cycle. The testbench predicts the take from the clock edges it drives
+       and the steps of the settings transfer, keeps the ``hclk`` edge that
+       raises ``req`` at least 200 ps from every ``clk`` edge, and starts the
+       stream so that one sample reaches iteration 1's compare 3 cycles before
+       the take and the next one 5 cycles after it. Both lie between the two
+       thresholds, and every output is compared with the model, in which the
+       new threshold applies from the second of them. A take one sample
+       earlier or later changes 31 outputs, and vectors generated for a take
+       one sample later made the run fail with 31 errors.
 
 Where the specification leaves the order free, the testbench does not compare
 a single set. This is the case for samples that meet a new set in one
 iteration and the old one in the other, and for the outputs within
-``16M + 8`` cycles of a threshold change.
+``16M + 8`` cycles of a threshold change whose take is not planned to the
+cycle.
 
 All eight runs pass in Verilator (``make bench``) and in the simulator
 (``make bench-sim``), and the sign-off command's bench check passes on them.
@@ -95,10 +108,25 @@ generate vectors, and each made the runs fail.
 Mutants
 -------
 
-The sign-off command's mutant check (``signoff run signoff/belluno_cfr.toml
---only mutants``) catches 26 of the 30 mutants drawn over all modules and 18
-of the 20 drawn in control logic. The six survivors change nothing that the
-specification fixes at the ports, so they are left standing.
+In its last run, made before the planned take was added to the ``settings``
+run, the sign-off command's mutant check (``signoff run
+signoff/belluno_cfr.toml --only mutants``) caught 26 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic. One of its six
+survivors, the compute-side settings loaded in every cycle (the enable
+``take | rst`` of their clock gate stuck at 1), is now caught by the
+``settings`` run. With that mutant the new threshold applies from the write
+of the committed set, 7 to 8 cycles before the take, so the sample compared
+3 cycles before the take already clips. On a copy of the RTL with the enable
+stuck at 1 the run fails with 31 mismatching outputs, for example::
+
+    ERROR 7747.191 ns, cycle 8714: output of input cycle 8400 (data f3ac0741): expected f3ac0741, seen f3a9073a
+    run settings: 31 errors
+
+The mutant check has not been run again since, so the counts above are those
+of the run before. The five survivors left change nothing that the
+specification fixes at the ports, so they are left standing. The survivors
+on empty slots, stage 20 and tap 22 were also made by hand in a copy of the
+RTL, and all eight runs pass with each of them.
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +137,40 @@ specification fixes at the ports, so they are left standing.
      - ``x * 48334`` is even, and the extra unit changes the rounding only
        when the 25 low bits are exactly 2^23. That needs ``x = 2^22`` modulo
        2^23, which no 20-bit ``x`` reaches.
-   * - The zero of an empty slot at an iteration's input replaced by Q = 0.25
-     - The clipper zeroes the noise of an empty slot at stage 20 as well, and
-       the next iteration masks the slot again. The square segments of the
-       ``threshold`` run clip such a value in both iterations and still pass.
-   * - Clipper stage 20 not zeroed for an empty slot or during a reset
-     - An empty slot already enters the clipper as zero. After a reset the
-       first strobe rewrites stage 20 before the tap line takes it.
-   * - One tap above ``M`` not cleared by a compute reset
-     - A valid output's window is complete only after the sample and its
-       ``M`` successors have shifted in, so it reaches back no further than
-       tap ``M - 1`` as it stood when the reset ended.
+   * - The zero of an empty slot at iteration 1's input replaced by Q = 0.25
+     - The value reaches the ports only along with the slot's own valid bit,
+       which the mutant leaves alone. In the clipper, stage 20 loads zero
+       noise whenever the valid bit of stage 19 is low, so the tap line takes
+       zero for the slot as before. The delay line and the subtractor carry
+       the value with its low valid bit, and iteration 2 masks the slot to zero
+       again at its input. No stage carries anything from one slot into the
+       next, so neither a valid output nor ``m_axis_tdata`` while
+       ``m_axis_tvalid`` is low can change, during and after a compute reset
+       too.
+   * - Clipper stage 20 of iteration 1 not zeroed for an empty slot or during
+       a reset
+     - The tap line takes stage 20 only at a strobe, and that strobe rewrote
+       stage 20 one cycle before. It carries its slot's data through every
+       clipper stage from the iteration's input, where an empty slot is
+       already zero, and a zero sample gives zero noise because the compare
+       is strict. The tap line is cleared during a reset, and whatever the
+       reset leaves in stage 20 is overwritten by the first strobe after it.
+       Only ``scan_en`` high, which opens every clock gate and which the
+       specification uses for shifting alone, would let the tap line take
+       stage 20 in other cycles.
+   * - Tap 22 of iteration 1 not cleared by a compute reset
+     - The reset's write to tap 22 lands on tap 6, so tap 22 keeps its noise
+       from before the reset. The window of a valid output is complete only
+       once its sample and its ``M`` successors have shifted in, that is at
+       least ``M + 1 = 16`` strobes after the reset, and by then the stale
+       value has left the 31-tap line after 9 strobes. Such a window reaches
+       back no further than tap ``M - 1`` as it stood when the reset ended.
+       The filtered noise of an empty slot is zeroed at the output register
+       or masked at iteration 2's input.
    * - The AHB-Lite address captured in every cycle
      - The captured address is used only in a data phase, which always
        follows a cycle in which a transfer was taken. Otherwise it moves the
        SRAM write address with the write enable off.
-   * - The compute-side settings loaded in every cycle
-     - The new set then applies from the write of the committed set, a few
-       cycles before the take. A test would have to predict the take to the
-       cycle through the request synchronizer, and outputs near a change are
-       left unchecked for that reason.
 
 A fault inside a multiplier's carry-save compressor tree shows only for some
 bit patterns of the coefficient and the pre-add value. One such mutant, a

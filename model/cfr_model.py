@@ -44,6 +44,19 @@ def latency(taps):
     return 66 + 8 * taps
 
 
+def iteration_latency(taps):
+    return 36 + 8 * ((taps - 1) // 2)
+
+
+def compare_cycle(cycle, iteration_number, taps):
+    """Cycle in which a sample presented on s_axis in cycle reaches the compare.
+
+    The input port register and clipper stages 1 to 9 come first, and the
+    compare feeds stage 10.
+    """
+    return cycle + 10 + (iteration_number - 1) * iteration_latency(taps)
+
+
 def kt(threshold):
     return rne(threshold * K_Q17, 15)
 
@@ -190,10 +203,13 @@ def iteration(slots, kt_value, coefficients0, coefficients1, taps, stats=None):
     """One clip-and-filter iteration over a sequence of slots.
 
     Slots are (I, Q) samples, zero for an empty slot; slots beyond the end
-    are empty. The output list is aligned with the input.
+    are empty. kt_value is one KT for all slots or a list with one per slot.
+    The output list is aligned with the input.
     """
     middle = (taps - 1) // 2
-    noise = [clip(sample, kt_value) for sample in slots]
+    if isinstance(kt_value, int):
+        kt_value = [kt_value] * len(slots)
+    noise = [clip(sample, value) for sample, value in zip(slots, kt_value, strict=True)]
     if stats is not None:
         stats.clipped += sum(1 for value in noise if value != (0, 0))
 
@@ -215,24 +231,34 @@ def iteration(slots, kt_value, coefficients0, coefficients1, taps, stats=None):
     return outputs
 
 
-def run_slots(slots, valid, settings, memory, taps, stats=None):
+def run_slots(slots, valid, settings, memory, taps, stats=None, thresholds=None):
     """Both iterations; returns the block output of every slot.
 
     Each iteration masks the sample of an empty slot to zero at its input, so
-    an empty slot enters iteration 2 as a zero sample.
+    an empty slot enters iteration 2 as a zero sample. thresholds, if given,
+    holds (thresh1, thresh2) for each slot in place of those of settings.
     """
     middle = (taps - 1) // 2
-    padded = list(slots) + [(0, 0)] * (2 * middle + 2)
-    padded_valid = list(valid) + [False] * (2 * middle + 2)
+    padding = 2 * middle + 2
+    padded = list(slots) + [(0, 0)] * padding
+    padded_valid = list(valid) + [False] * padding
     padded = [sample if flag else (0, 0) for sample, flag in zip(padded, padded_valid)]
+    if thresholds is None:
+        kt1, kt2 = kt(settings.thresh1), kt(settings.thresh2)
+    else:
+        if len(thresholds) != len(slots):
+            raise ValueError("one pair of thresholds per slot")
+        # padding slots are empty, so their threshold changes nothing
+        kt1 = [kt(first) for first, _ in thresholds] + [0] * padding
+        kt2 = [kt(second) for _, second in thresholds] + [0] * padding
 
     stats1 = stats[0] if stats else None
     stats2 = stats[1] if stats else None
-    first = iteration(padded, kt(settings.thresh1),
+    first = iteration(padded, kt1,
                       memory.read(0, settings.profile0),
                       memory.read(1, settings.profile1), taps, stats1)
     first = [sample if flag else (0, 0) for sample, flag in zip(first, padded_valid)]
-    second = iteration(first, kt(settings.thresh2),
+    second = iteration(first, kt2,
                        memory.read(2, settings.profile0),
                        memory.read(3, settings.profile1), taps, stats2)
     return second[: len(slots)]
@@ -320,12 +346,40 @@ class StreamResult:
     stats: tuple
 
 
-def run_stream(events, settings, memory, taps=31, ready_cycle=None):
-    """Expected outputs as (input cycle, output cycle, word) for (cycle, word) events."""
+def take_thresholds(accepted, indices, slot_count, settings, take, taps):
+    """(thresh1, thresh2) of every slot when the set of take = (cycle, settings) is taken.
+
+    A threshold applies from the first sample whose compare comes after the
+    cycle of the take. An empty slot keeps the pair of the sample before it.
+    """
+    take_cycle, later = take
+    if (later.profile0, later.profile1) != (settings.profile0, settings.profile1):
+        raise ValueError("a take in mid-stream may change the thresholds only")
+    thresholds = []
+    pair = (settings.thresh1, settings.thresh2)
+    starts = dict(zip(indices, (cycle for cycle, _ in accepted)))
+    for index in range(slot_count):
+        if index in starts:
+            cycle = starts[index]
+            pair = (later.thresh1 if compare_cycle(cycle, 1, taps) > take_cycle else settings.thresh1,
+                    later.thresh2 if compare_cycle(cycle, 2, taps) > take_cycle else settings.thresh2)
+        thresholds.append(pair)
+    return thresholds
+
+
+def run_stream(events, settings, memory, taps=31, ready_cycle=None, take=None):
+    """Expected outputs as (input cycle, output cycle, word) for (cycle, word) events.
+
+    take = (cycle, settings) gives a set taken in that cycle, in the cycles
+    of the events.
+    """
     grid = accept_inputs(events, taps, ready_cycle)
     slots, valid, indices = slot_sequence(grid.accepted)
+    thresholds = None
+    if take is not None:
+        thresholds = take_thresholds(grid.accepted, indices, len(slots), settings, take, taps)
     stats = (IterationStats(), IterationStats())
-    block = run_slots(slots, valid, settings, memory, taps, stats)
+    block = run_slots(slots, valid, settings, memory, taps, stats, thresholds)
     lat = latency(taps)
     outputs = [(cycle, cycle + lat, pack(block[index]))
                for (cycle, _), index in zip(grid.accepted, indices)]

@@ -28,6 +28,9 @@ KIND_END = 0xFF
 HUNT_STARTS = 6
 HUNT_BLOCKS = 15
 
+TAKE_SAMPLES = 96
+TAKE_BOUNDARY = 47
+
 
 def q15(value):
     return max(-32768, min(32767, round(value * 32768)))
@@ -154,9 +157,9 @@ def with_gaps(samples, seed):
 
 # Segment files
 
-def set_entry(kind, settings):
+def set_entry(kind, settings, offset=0):
     word = (settings.thresh2 << 16) | settings.thresh1
-    return (kind, 0, word, settings.profile_word, 0)
+    return (kind, offset, word, settings.profile_word, 0)
 
 
 def entry_line(kind, offset, data, expected_a, expected_b):
@@ -164,9 +167,9 @@ def entry_line(kind, offset, data, expected_a, expected_b):
 
 
 class Segment:
-    def __init__(self, name, set_a, set_b=None):
+    def __init__(self, name, set_a, set_b=None, take=0):
         self.name = name
-        self.entries = [set_entry(KIND_SET_A, set_a), set_entry(KIND_SET_B, set_b or set_a)]
+        self.entries = [set_entry(KIND_SET_A, set_a), set_entry(KIND_SET_B, set_b or set_a, take)]
 
     def add(self, kind, offset, data, expected_a=0, expected_b=0):
         if not 0 <= offset < 1 << 24:
@@ -216,6 +219,42 @@ def hunt_segment(name, settings, memory, every_cycle, blocks=None):
         for index, (_, _, word) in enumerate(result.outputs):
             segment.add(KIND_HUNT_EXPECTED, start, index, word)
     return segment
+
+
+def take_segment(name, memory, model_take=None):
+    """Threshold 1 lowered by a commit whose take the testbench places in a planned cycle.
+
+    The planned take, in cycles from the first sample, is written into the
+    second settings line. Sample TAKE_BOUNDARY is compared in iteration 1 three
+    cycles before it and keeps the old threshold, and the next sample is the
+    first with the new one. Both lie between the two thresholds, so each of
+    them tells the take apart from one a sample earlier or later.
+    model_take computes the outputs for another take than the planned one.
+    """
+    old = model.Settings(threshold(0.75), threshold(0.65), 0, 1)
+    new = model.Settings(threshold(0.5), threshold(0.65), 0, 1)
+    samples = two_carrier(TAKE_SAMPLES, seed=20, rms=0.3)
+    samples[TAKE_BOUNDARY] = (q15(0.62 * math.cos(0.9)), q15(0.62 * math.sin(0.9)))
+    samples[TAKE_BOUNDARY + 1] = (q15(0.6 * math.cos(2.5)), q15(0.6 * math.sin(2.5)))
+    events = on_grid(samples)
+    planned = model.compare_cycle(events[TAKE_BOUNDARY][0], 1, TAPS) + 3
+    take = planned if model_take is None else model_take
+    result = model.run_stream(events, old, memory, TAPS, take=(take, new))
+    segment = Segment(name, old, new, planned)
+    for (cycle, word), (_, _, expected) in zip(events, result.outputs):
+        segment.add(KIND_EXACT, cycle, word, expected)
+    return segment, events, old, new, planned
+
+
+def take_changes(memory, events, old, new, planned):
+    """Outputs that change when the take moves one sample earlier or later."""
+    planned_words = [word for _, _, word in
+                     model.run_stream(events, old, memory, TAPS, take=(planned, new)).outputs]
+    changes = []
+    for shift in (-8, 8):
+        moved = model.run_stream(events, old, memory, TAPS, take=(planned + shift, new)).outputs
+        changes.append(sum(1 for a, (_, _, b) in zip(planned_words, moved) if a != b))
+    return changes
 
 
 def off_rails(events, settings, memory, result):
@@ -415,6 +454,12 @@ def build_cases():
     segment, result = exact_segment("settings_c", reload, memory, events)
     assert result.grid.grid_error
     keep(segment, "settings_c")
+    segment, events, old, new, planned = take_segment("settings_take", memory)
+    earlier, later = take_changes(memory, events, old, new, planned)
+    if not (earlier and later):
+        raise RuntimeError("settings_take does not tell the take from its neighbours")
+    keep(segment, f"settings_take: take planned {planned} cycles after the first sample, "
+                  f"{earlier} outputs change with a take one sample earlier, {later} one sample later")
 
     return memory, segments, notes
 

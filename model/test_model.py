@@ -247,3 +247,65 @@ def test_pass_through_with_defaults():
     result = model.run_stream(events, model.Settings(), memory, TAPS)
     assert [word for _, _, word in result.outputs] == [word for _, word in events]
     assert all(out - cycle == 314 for cycle, out, _ in result.outputs)
+
+
+# Settings taken in mid-stream
+
+def take_memory():
+    memory = model.CoefficientMemory(TAPS)
+    for sram in range(4):
+        memory.write(sram, 0, distinct_coefficients())
+    return memory
+
+
+def test_compare_cycles():
+    assert model.compare_cycle(100, 1, TAPS) == 110
+    assert model.compare_cycle(100, 2, TAPS) == 110 + 36 + 8 * MIDDLE
+    assert model.compare_cycle(0, 2, TAPS) + model.iteration_latency(TAPS) + 2 - 10 == model.latency(TAPS)
+
+
+def test_take_applies_from_the_first_compare_after_it():
+    memory = take_memory()
+    old = model.Settings(thresh1=0x6000, thresh2=0x7000)
+    new = model.Settings(thresh1=0x4000, thresh2=0x7000)
+    samples = [(3000 * (n % 5) - 6000, 2000 - 900 * (n % 7)) for n in range(40)]
+    samples[20] = (20000, 0)     # 0.61, clipped by 0.5 only
+    events = [(8 * n, model.pack(sample)) for n, sample in enumerate(samples)]
+
+    def outputs(settings, take=None):
+        return [word for _, _, word in model.run_stream(events, settings, memory, TAPS, take=take).outputs]
+
+    with_old, with_new = outputs(old), outputs(new)
+    assert with_old != with_new
+    compare = model.compare_cycle(160, 1, TAPS)
+    # compared in the cycle after the take: new threshold
+    assert outputs(old, (compare - 1, new)) == with_new
+    # compared in the cycle of the take: old threshold
+    assert outputs(old, (compare, new)) == with_old
+    assert outputs(old, (-1000, new)) == with_new
+    assert outputs(old, (10000, new)) == with_old
+
+
+def test_take_reaches_iteration_2_one_iteration_later():
+    memory = take_memory()
+    old = model.Settings(thresh1=0x6000, thresh2=0x6000)
+    new = model.Settings(thresh1=0x4000, thresh2=0x4000)
+    samples = [(20000, 0) if n == 20 else (0, 0) for n in range(40)]
+    events = [(8 * n, model.pack(sample)) for n, sample in enumerate(samples)]
+    take = model.compare_cycle(160, 1, TAPS) + 8
+    result = model.run_stream(events, old, memory, TAPS, take=(take, new))
+    slots = [model.unpack(word) for _, word in events]
+    thresholds = [(0x6000, 0x4000)] * 40
+    expected = model.run_slots(slots, [True] * 40, old, memory, TAPS, thresholds=thresholds)
+    words = [word for _, _, word in result.outputs]
+    assert words == [model.pack(sample) for sample in expected]
+    for settings in (old, new):
+        assert words != [word for _, _, word in model.run_stream(events, settings, memory, TAPS).outputs]
+
+
+def test_take_in_mid_stream_keeps_the_profiles():
+    memory = take_memory()
+    events = [(0, model.pack((1000, 0)))]
+    with pytest.raises(ValueError):
+        model.run_stream(events, model.Settings(), memory, TAPS,
+                         take=(0, model.Settings(profile0=1)))

@@ -39,7 +39,12 @@ module tb;
     localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
     // clocks
+    localparam longint HCLK_START_PS = 1337;
+    localparam longint HCLK_HALF_PS = 2000;
+
     real period_ns = 0.889;
+    longint clk_low_ps = 445;
+    longint clk_high_ps = 444;
     logic clk = 1'b0;
     logic hclk = 1'b0;
 
@@ -48,6 +53,8 @@ module tb;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 0.889;
         high_ns = $floor(period_ns * 500.0) / 1000.0;
+        clk_high_ps = longint'($rtoi(high_ns * 1000.0 + 0.5));
+        clk_low_ps = longint'($rtoi((period_ns - high_ns) * 1000.0 + 0.5));
         forever begin
             #(period_ns - high_ns) clk = 1'b1;
             #(high_ns) clk = 1'b0;
@@ -55,9 +62,24 @@ module tb;
     end
 
     initial begin
-        #1.337;
-        forever #2.0 hclk = ~hclk;
+        #(HCLK_START_PS / 1000.0);
+        forever #(HCLK_HALF_PS / 1000.0) hclk = ~hclk;
     end
+
+    // Edge times in ps. clk rise n is the edge at which cycle becomes n, and
+    // hclk rise 0 is the first rising edge of hclk.
+    function automatic longint clk_rise_ps(input longint number);
+        return number * (clk_low_ps + clk_high_ps) - clk_high_ps;
+    endfunction
+
+    function automatic longint hclk_rise_ps(input longint number);
+        return HCLK_START_PS + HCLK_HALF_PS * (2 * number + 1);
+    endfunction
+
+    longint hclk_rises = 0;
+
+    always @(posedge hclk)
+        hclk_rises++;
 
     // design
     logic rst_n = 1'b0;
@@ -772,6 +794,71 @@ module tb;
         check_active(thresholds, profile, "after commit");
     endtask
 
+    // Picks the COMMIT write whose take falls in cycle base + take_offset, for
+    // a base at least 8 cycles ahead. Following the specification, the set
+    // is committed at the end of the write's data phase, req rises at the next
+    // hclk edge and reaches the compute side through two clk flops, and the
+    // set is taken in the cycle after that.
+    // The hclk edge that raises req keeps at least TAKE_MARGIN_PS from every
+    // clk edge, so that the first flop of the request synchronizer takes it
+    // at a known edge. hclk edges alternate between two phases half a clk
+    // period apart, so one of any two edges in a row qualifies.
+    localparam longint TAKE_MARGIN_PS = 200;
+
+    task automatic plan_take(input int take_offset, output longint base,
+                             output longint commit_edge, output longint first_seen);
+        longint request_ps;
+        @(negedge clk);
+        commit_edge = hclk_rises + 3;
+        forever begin
+            request_ps = hclk_rise_ps(commit_edge + 1);
+            first_seen = (request_ps + clk_high_ps) / (clk_low_ps + clk_high_ps) + 1;
+            base = first_seen + 2 - take_offset;
+            if (request_ps - clk_rise_ps(first_seen - 1) >= TAKE_MARGIN_PS
+                && clk_rise_ps(first_seen) - request_ps >= TAKE_MARGIN_PS
+                && base >= cycle + 8)
+                break;
+            commit_edge++;
+        end
+    endtask
+
+    // Writes COMMIT with its data phase ending at hclk rise commit_edge. The
+    // next hclk edge raises req, and the cycle count is probed just inside
+    // the margin on either side of it, which checks the edge times that
+    // plan_take assumed.
+    task automatic timed_commit(input longint commit_edge, input longint first_seen);
+        transfer_t transfer;
+        real probe_ns;
+        transfer = make_transfer(ADDR_COMMIT, 1'b1, 32'h1);
+        hclk_step();
+        while (hclk_rises - 1 < commit_edge - 2)
+            hclk_step();
+        if (hclk_rises - 1 != commit_edge - 2)
+            fail($sformatf("hclk rise %0d passed before the timed commit", commit_edge - 2));
+
+        drive_address(transfer, 1'b1);
+        hclk_step();
+        drive_address(transfer, 1'b0);
+        hwdata = transfer.wdata;
+        bus_owned = 1'b1;
+        hclk_step();
+        if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0)
+            fail("timed COMMIT got no zero-wait OKAY");
+        bus_owned = 1'b0;
+        hwdata = 32'h0;
+
+        probe_ns = (TAKE_MARGIN_PS - 10) / 1000.0;
+        #(2.0 * HCLK_HALF_PS / 1000.0 - 0.1 - probe_ns);
+        if (cycle != first_seen - 1)
+            fail($sformatf("cycle %0d just before req rises, planned %0d", cycle, first_seen - 1));
+        @(posedge hclk);
+        #(probe_ns);
+        if (hclk_rises - 1 != commit_edge + 1)
+            fail($sformatf("req rises at hclk rise %0d, planned %0d", hclk_rises - 1, commit_edge + 1));
+        if (cycle != first_seen - 1)
+            fail($sformatf("cycle %0d just after req rises, planned %0d", cycle, first_seen - 1));
+    endtask
+
     task automatic wait_ready_idle(input int limit);
         logic [31:0] status;
         int polls;
@@ -1217,6 +1304,9 @@ module tb;
         int busy_reads;
         longint rise;
         logic [31:0] status;
+        longint base;
+        longint commit_edge;
+        longint first_seen;
 
         // a commit while a transfer is in flight is remembered
         load_segment("settings_a");
@@ -1256,6 +1346,21 @@ module tb;
         commit_and_poll(32'h3, 24, busy_reads);
         repeat (4) hclk_step();
         check_status(32'h2, "after a commit with bit 1");
+
+        // threshold 1 lowered by a commit whose take is planned to the cycle
+        load_segment("settings_take");
+        apply_settings(set_a_thresh, set_a_profile);
+        queue_staging(set_b_thresh, set_b_profile);
+        ahb_run();
+        plan_take(entry_offset(1), base, commit_edge, first_seen);
+        start_play("settings_take", int'(base - cycle));
+        $display("take planned in cycle %0d, %0d cycles after the first sample, req rising %0d ps after a clk edge",
+                 first_seen + 2, entry_offset(1), hclk_rise_ps(commit_edge + 1) - clk_rise_ps(first_seen - 1));
+        timed_commit(commit_edge, first_seen);
+        wait_ready_idle(64);
+        check_active(set_b_thresh, set_b_profile, "after the timed commit");
+        wait_drained();
+        check_status(32'h2, "after the timed commit");
     endtask
 
     // watchdog
