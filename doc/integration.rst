@@ -7,6 +7,40 @@ on its east side. This page says what the chip integration team needs to
 connect it, program it and close timing around it. Ports and registers are
 listed in :doc:`interface`.
 
+Latency and throughput
+----------------------
+
+The block takes one sample every 8 cycles of ``clk`` and gives every accepted
+sample back exactly ``L = 66 + 8 * TAPS`` cycles later, 314 cycles at the
+built length of 31 taps (2.79 us). The testbench measures both on every sample
+of every run and prints ``FIGURE cycles_per_sample 8.00`` and ``FIGURE
+latency_cycles 314``, which the sign-off command records as
+``bench_cycles_per_sample`` and ``bench_latency_cycles`` (run F5 in
+``runs/``). :doc:`stage_timing` gives the worst setup slack of each pipeline
+stage on the routed design, which the table below sums up by unit at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, both iterations
+     - Register stages
+     - Least slack (ps)
+     - Most slack (ps)
+   * - Clipper
+     - 20
+     - +28.2 (rotation, stage 15)
+     - +233.6 (fold)
+   * - Filter: pre-add, coefficient, multiply, accumulate, MAC sum, output
+     - 6
+     - +33.8 (accumulate)
+     - +702.8 (output register)
+   * - Subtractor
+     - 3
+     - +34.4 (carrier sum)
+     - +147.6 (rounding)
+
+The clipper's CORDIC stages limit the clock.
+
 Clocks and resets
 -----------------
 
@@ -27,17 +61,43 @@ Power
 -----
 
 The supply enters from above on the block's M9 straps, which run north-south
-at a pitch of 10.8 um and are the block's supply pins. The parent grid must
-reach every M9 strap at least every 26 um along its length. With that feed the
-block's own static drop was estimated at about 1.4% per rail on the placed
-design, and feeding the straps only at their ends gave 4.5%. The derivation is
-in :doc:`power`.
+at a pitch of 10.8 um and are the block's supply pins, 15 for ``VDD`` and 15
+for ``VSS``. The parent grid must reach every M9 strap at least every 26 um
+along its length. The sign-off drop of 1.22% (8.5 mV at 32.8 mW on the
+workload) assumes each strap held at the supply over its whole length. With 5
+feed points 25.2 um apart on each strap, the placed 31-tap design dropped
+1.38% on ``VDD`` and 1.74% on ``VSS`` at 59.4 mW, and feeding the straps only
+at their ends gave 4.5% on an earlier netlist. The derivation is in
+:doc:`power`.
 
 Port timing
 -----------
 
 The budgets below count from the mean clock arrival at the block's registers,
-so the block's clock insertion delay must be allowed for at the top.
+so the block's clock insertion delay must be allowed for at the top. On the
+signed-off layout (run F5) the mean arrivals from the clock pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at SS (ps)
+   * - ``clk``
+     - 9,922
+     - 196.0
+     - 125.1
+     - 21.7
+   * - ``hclk``
+     - 150
+     - 120.4
+     - 78.3
+     - 2.7
+
+The port registers sit within 10.1 ps of the mean at SS. The SRAMs and clock
+gates are left out of these figures.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +120,42 @@ The observation bus enters on the north edge and leaves on the south edge of
 the block, in a band about 30 um wide at the middle of those edges. It passes
 through with exactly two registers, so the predistortion adaptation engine
 sees its capture bus delayed by 2 cycles of ``clk``.
+
+Test
+----
+
+The block is fully scanned with eight chains of ``SDFHx1`` flops, one
+``scan_in`` and one ``scan_out`` bit each. The flop has only an inverted
+output, so the data inverts at every stage of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in``, ``scan_out`` bit
+     - Clock
+     - Flops
+   * - 0
+     - 0
+     - ``hclk``
+     - 150
+   * - 1 to 4, 6, 7
+     - 1 to 4, 6, 7
+     - ``clk``
+     - 1,417 each
+   * - 5
+     - 5
+     - ``clk``
+     - 1,418
+
+In shift, ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns,
+which the mode's SDC (``belluno_cfr_shift.sdc``) constrains. For capture,
+``scan_en`` falls and ``test_mode`` stays high. ``scan_en`` also opens every clock gate
+through its test enable, so the gated registers shift. ``test_mode`` bypasses
+the reset synchronizer, so the tester drives the internal reset straight from
+``rst_n``. The two flops of the reset synchronizer are the only ones off the
+chains. Both pins
+must be low in functional use.
 
 Programming
 -----------
@@ -87,10 +183,65 @@ once it is empty.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout (``make handoff``): GDS,
-LEF, Liberty at the slow and fast corners, the scan-inserted netlist, SPEF and
-SDC. The Liberty views are written one corner to a session, from the SDC
+The Makefile builds the views below from a clean checkout (``make handoff``).
+All lie in ``build/views`` but the GDS, which is ``build/final/belluno_cfr.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``belluno_cfr.gds``
+     - the layout, with the four SRAMs as empty black boxes
+   * - ``belluno_cfr.lef``
+     - the abstract: die outline, signal pins on the edges that the
+       specification gives (section Floorplan), M1 to M7 obstructed over the
+       whole block, and ``VDD`` and ``VSS`` on the M9 straps
+   * - ``belluno_cfr.v``
+     - the scan-inserted netlist, without fill and tap cells
+   * - ``belluno_cfr_ss.lib``, ``belluno_cfr_ff.lib``
+     - timing models at SS and FF, from the functional constraints
+   * - ``belluno_cfr_ss.spef``, ``belluno_cfr_ff.spef``
+     - parasitics of the final layout, the same for both corners because the
+       platform has one set of extraction rules
+   * - ``belluno_cfr_func.sdc``, ``belluno_cfr_shift.sdc``
+     - the constraints of modes func and shift as the final timing reads them,
+       with the port budgets counted from the clock tree's mean arrival
+
+The Liberty views are written one corner to a session, from the SDC
 without its driving cells, so that neither the slow corner's delays nor the
-port drivers leak into the fast view. The SRAMs are black boxes in the GDS.
-The layout that passed sign-off (run F3 in ``runs/``) is the one these targets
-rebuild. The latency measured by the testbench is 314 cycles at 31 taps.
+port drivers leak into the fast view. The layout that passed sign-off (run F5
+in ``runs/``) is the one these targets rebuild. The latency measured by the
+testbench is 314 cycles at 31 taps.
+
+``make check_views`` reads the views back the way we expect the integration
+team to, in OpenROAD and KLayout rather than in the router that wrote them. It
+loads the LEF with both Liberty models under a small top, links the netlist
+with the SPEF and both SDCs at both corners, and opens the GDS. It fails when
+the netlist ports, the Liberty pins and the LEF pins differ in name or
+direction, when the GDS top cell is not the size of the LEF, when a pin group
+leaves its edge, when M1 to M7 are not closed or the supply pins are off M9,
+when the fast model's clock-to-output is not below the slow one's, and on every
+timer warning other than those about the platform's own libraries. It prints
+the setup arc of ``s_axis_tdata[0]`` and the clock-to-output arc of
+``m_axis_tdata[0]`` from both models side by side, and the worst slack of each
+mode at each corner, which it reports without judging.
+``make check_views_bad`` removes one pin from a copy of the LEF and expects the
+check to fail.
+
+Load one corner's Liberty model in a timing session. With both models loaded
+in one OpenROAD session, the fast corner's clock-to-output of
+``m_axis_tdata[0]`` read 4.3 ps where the fast model alone gives 63.3 ps,
+because the session took the slow model's clock insertion off the fast arc.
+That hides hold misses at the top.
+
+Open items
+----------
+
+The ``fakeregfile_128x64`` SRAMs have a typical timing view only. Paths to and
+from them are timed with that view at every corner, with the SRAM's delays
+derated by 10% early and late, so their slack is an estimate. The worst such path, into the coefficient registers, has
+the margin given in :doc:`stage_timing`. The sign-off command says so in its
+slack check. The SRAMs' power comes from the same view, so power and drop are
+estimates too. Nothing else is open. The sign-off command passed every check,
+and no row is pending.

@@ -108,25 +108,24 @@ generate vectors, and each made the runs fail.
 Mutants
 -------
 
-In its last run, made before the planned take was added to the ``settings``
-run, the sign-off command's mutant check (``signoff run
-signoff/belluno_cfr.toml --only mutants``) caught 26 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic. One of its six
-survivors, the compute-side settings loaded in every cycle (the enable
-``take | rst`` of their clock gate stuck at 1), is now caught by the
-``settings`` run. With that mutant the new threshold applies from the write
-of the committed set, 7 to 8 cycles before the take, so the sample compared
-3 cycles before the take already clips. On a copy of the RTL with the enable
-stuck at 1 the run fails with 31 mismatching outputs, for example::
+The sign-off command's mutant check (``signoff run signoff/belluno_cfr.toml
+--only mutants``) caught 26 of the 30 mutants drawn over all modules and 19 of
+the 20 drawn in control logic in run F5 (3f0d4fe). In run F4, before the
+planned take was added to the ``settings`` run, it caught 18 of the 20 in
+control logic. The survivor that the ``settings`` run now catches loads the
+compute-side settings in every cycle (the enable ``take | rst`` of their clock
+gate stuck at 1). The new threshold then applies from the write of the
+committed set, 7 to 8 cycles before the take, so the sample compared 3 cycles
+before the take already clips. On a copy of the RTL with the enable stuck at 1
+the run fails with 31 mismatching outputs, for example::
 
     ERROR 7747.191 ns, cycle 8714: output of input cycle 8400 (data f3ac0741): expected f3ac0741, seen f3a9073a
     run settings: 31 errors
 
-The mutant check has not been run again since, so the counts above are those
-of the run before. The five survivors left change nothing that the
-specification fixes at the ports, so they are left standing. The survivors
-on empty slots, stage 20 and tap 22 were also made by hand in a copy of the
-RTL, and all eight runs pass with each of them.
+The five survivors left change nothing that the specification fixes at the
+ports, so they are left standing. The survivors on empty slots, stage 20 and
+tap 22 were also made by hand in a copy of the RTL, and all eight runs pass
+with each of them.
 
 .. list-table::
    :header-rows: 1

@@ -139,6 +139,16 @@ taps and fill.
      - 0
      - 57,171
      - 8,865
+   * - F5
+     - 3f0d4fe, clean checkout and empty build
+     - release 1.0, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 57,171
+     - 8,865
 
 Records
 -------
@@ -158,3 +168,4 @@ Records
    s3-filter-length-frozen-rtl
    p4-placement-31-taps
    f4-signoff-31-taps
+   f5-release-1.0
