@@ -34,6 +34,12 @@ The checks of our own passed on the same layout::
 The placed netlist was proved against the RTL before the cloned one was
 proved against it.
 
+The sign-off command then ran once more on the same build with the release
+bars (``signoff run signoff/belluno_cfr.toml --release``), under which any
+pending row fails. It took 1,520 s and gave the same verdict::
+
+    SIGNOFF PASS belluno_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Figures
 -------
 
