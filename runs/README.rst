@@ -129,6 +129,16 @@ taps and fill.
      - not routed
      - 51,849
      - 
+   * - G2
+     - a620698 (P4's placement)
+     - drop with a 26 um feed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51,849
+     - 
    * - F4
      - a620698 (P4's build)
      - whole sign-off, SIGNOFF PASS
@@ -167,5 +177,6 @@ Records
    f3-signoff-pass
    s3-filter-length-frozen-rtl
    p4-placement-31-taps
+   g2-feed-at-31-taps
    f4-signoff-31-taps
    f5-release-1.0
