@@ -31,8 +31,8 @@ a net was fed at 5 points, 25.2 um apart.
      - 6.1 mV
 
 Both rails stay well inside 3%, so the 26 um feed stands for the 31-tap
-design. The worst VSS pin lies in the top row (input2006 at y 104.2 um),
-where the north SRAMs' current meets the core's. The SRAMs' power comes from
+design. The worst VSS pin is a port buffer in the top row (input2006 at
+y 104.2 um). The SRAMs' power comes from
 their Liberty view, about 3.9 mW each, which is more than the 1.5 mW that the
 requirements assume, so the figures are on the safe side. The feed at the
 ends only was not repeated.
