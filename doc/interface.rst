@@ -196,6 +196,12 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
      - RO
      - ``TAPS``
      - 5:0 filter length
+   * - 0x028
+     - ``CLIP_COUNT``
+     - RO
+     - 0
+     - 15:0 clipped samples of iteration 1, 31:16 of iteration 2, under the
+       set before the last transfer, each saturating at 65,535 (release 1.1)
    * - 0x1000 to 0x1FFF
      - coefficients
      - WO
@@ -206,6 +212,13 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
 commit after the reset then loads the staging registers' values. After
 power-up, with both resets applied, the ``ACTIVE_*`` registers hold the
 defaults once ``STATUS.ready`` reads 1.
+
+``CLIP_COUNT`` is loaded by every transfer of a set, in the ``hclk`` cycle in
+which the fabric side sees the compute side's acknowledge, with the clips
+counted under the set that the transfer replaced. A clip is a valid sample
+whose magnitude exceeds the committed ``KT`` in the clipper's compare, and an
+empty slot is never one. Once ``busy`` reads 0 after a commit, the register
+holds exactly the clips under the set that was in use before that commit.
 
 ``busy`` is high from a commit until the compute side uses the set, ``ready``
 is high once the compute side has taken a set since its last reset, and
@@ -255,9 +268,10 @@ high) and change nothing.
      - Response
    * - ``hsize`` other than word, or ``haddr[1:0]`` not zero
      - ERROR
-   * - read or write of an address in 0x028 to 0xFFF
+   * - read or write of an address in 0x02C to 0xFFF (0x028 to 0xFFF in
+       release 1.0)
      - ERROR
-   * - write to ``ID``, ``STATUS``, ``ACTIVE_*`` or ``CONFIG``
+   * - write to ``ID``, ``STATUS``, ``ACTIVE_*``, ``CONFIG`` or ``CLIP_COUNT``
      - ERROR
    * - read of the coefficient space
      - ERROR
@@ -294,6 +308,34 @@ Requests that meet
    * - a new set meets iteration 1 and iteration 2 at different samples
      - allowed: for up to one iteration's latency a sample can have used the
        old set in iteration 1 and the new one in iteration 2
+   * - sample clipped in the cycle in which the compute side takes a set
+     - counted under the set that its compare used. A compare in the take
+       cycle uses the old set, so the sample is counted in the old set's count
+   * - commit while a transfer is in flight (clip counters)
+     - each of the two transfers loads ``CLIP_COUNT`` at its acknowledge; once
+       ``busy`` reads 0 it holds the clips under the set in use between the
+       two takes
+   * - read of ``CLIP_COUNT`` while ``busy`` is high
+     - the value from before or after the load, never a mix of both
+   * - count reaches 65,535
+     - stays at 65,535 until the take that ends its set
+   * - automatic transfer after a compute reset
+     - loads 0 into ``CLIP_COUNT``, since no sample is accepted between the
+       reset and that take. Clips counted between the previous take and the
+       reset are lost
+   * - compute reset in mid-traffic (clip counters)
+     - the compute side's counts are cleared, and ``CLIP_COUNT`` keeps its
+       value until the next transfer loads it. A reset between the compute
+       side's acknowledge and the fabric side seeing it (at most three
+       ``hclk`` cycles) can leave any mix of the old value and 0 in
+       ``CLIP_COUNT`` until the next transfer
+   * - fabric reset in mid-traffic (clip counters)
+     - ``CLIP_COUNT`` reads 0 from the first cycle after the reset, and the
+       compute side keeps counting. The automatic commit's transfer loads the
+       clips counted since the compute side's last take
+   * - read of ``CLIP_COUNT`` in the first cycle after a reset ends
+     - 0 after a fabric reset; after a compute reset, the value it held
+       before the reset
    * - input valid off the slot grid while samples are in flight
      - dropped, ``grid_error`` set; samples in flight are unaffected
    * - input valid off the grid while the block is empty

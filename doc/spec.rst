@@ -288,6 +288,73 @@ its values are in use polls ``STATUS.busy``.
 The defaults are thresholds of 0xFFFF and profile 0 for both carriers. With
 them the block passes samples through unchanged, with the same latency.
 
+Clip counters
+-------------
+
+From release 1.1 each iteration counts the valid samples that its clipper
+clips, so that software can see how often each threshold acts. A sample is
+clipped when its magnitude exceeds the committed ``KT`` in the compare of
+clipper stage 10 (``x > KT``, the strict compare that gives a non-zero excess).
+An empty slot is never counted. The counts are 16 bits wide and stop at
+65,535. Software reads both in ``CLIP_COUNT`` (:doc:`interface`), iteration 1
+in bits 15:0 and iteration 2 in bits 31:16.
+
+A count covers the samples compared against one committed set. Each sample is
+counted under the set that its compare used, which is the set that clipped it.
+The compare of a sample presented in cycle ``a`` is made in cycle ``a + 9``, and
+the set taken in cycle ``t`` is used from cycle ``t + 1``, so a sample whose
+compare falls in the take cycle itself still counts under the old set.
+
+The counts live on the compute side, where each iteration keeps a running
+count and a held count. In the cycle after a take, which is the cycle in which
+the result of the take cycle's compare is registered, the running count plus
+that result is copied into the held count and the running count restarts from
+zero. Both saturate at 65,535. The held counts then stay still until the next
+take, and ``ack`` rises 14 cycles after they change. In the ``hclk``
+cycle in which the fabric side sees ``ack`` (step 4 of the transfer above), it
+copies both held counts into ``CLIP_COUNT``. ``CLIP_COUNT`` therefore changes
+only while ``STATUS.busy`` is high. Once ``busy`` reads 0 after a commit that
+was written while ``busy`` read 0, it holds exactly the clips under the set
+that the commit replaced. A read while
+``busy`` is high returns the value from before or after the copy, never a mix
+of the two, since the copy is made on ``hclk``.
+
+A commit while busy gives two transfers, and each copies the counts at its
+acknowledge. Once ``busy`` reads 0 the register holds the clips under the set
+that was in use between the two takes. The count that the first transfer
+copied is overwritten while ``busy`` is still high, so software never sees
+it, and the clips under the set that the first commit replaced are lost. The automatic commit after a fabric
+reset is an ordinary transfer and copies the counts in the same way.
+
+The count stops at 65,535 rather than wrapping, so a saturated value means
+"at least 65,535". At one sample in 8 cycles a count saturates after
+524,280 cycles (466 us) of clipping samples.
+
+Resets of the counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compute reset clears the running and held counts. No sample is accepted
+until the compute side has taken a set again (see Compute reset), so the
+transfer that ends that wait copies zero into ``CLIP_COUNT``. Clips counted
+between the last take and the reset are lost. ``CLIP_COUNT`` itself is on the
+fabric side and keeps its value through a compute reset until that copy.
+
+A compute reset can meet a transfer in one case that has no exact outcome.
+The internal reset clears the held counts and ``ack`` together, two to three
+``clk`` cycles after ``rst_n`` falls. If that happens after ``ack`` has risen
+and before the fabric side has copied the counts (at most three ``hclk``
+cycles), the fabric side may still see ``ack`` and copy counts that are
+changing. ``CLIP_COUNT`` can then hold the old counts, zero, or any mix of
+the two, bit by bit, until the next transfer. The window therefore opens when
+``rst_n`` falls up to three ``clk`` cycles before ``ack`` rises. The transfer
+itself is still taken, so the settings are not affected.
+
+The fabric reset clears ``CLIP_COUNT`` at its first ``hclk`` edge, so a read
+in the first cycle after the reset ends returns 0. The compute side keeps
+counting. The automatic commit's transfer then copies the clips counted since
+the compute side's last take, so the counts held for a transfer that the
+reset interrupted are lost.
+
 Resets
 ------
 
@@ -365,6 +432,15 @@ internal reset so that a reset reaches them. Registers on port paths (the
 stream input and output registers, both observation banks and the AHB-Lite
 slave) stay on ungated branches. The MAC stages and coefficient registers run
 every cycle.
+
+The clip counters' held counts cross to ``hclk`` as held data. They change
+only in the cycle after a take, and the fabric side copies them only in the
+cycle in which its ``ack`` synchronizer first shows the acknowledge, which
+rises 14 cycles after the change. The copy's enable therefore follows from a
+synchronizer, and the data is still for at least 14 ``clk`` cycles before
+``ack`` rises until the next take, which cannot come before the fabric side
+has dropped ``req``, except after a compute reset (see Resets of the
+counters).
 
 The design is fully scanned. Scan flops replace plain ones after the floorplan,
 and the chains are stitched by location after the first global placement. Chain
