@@ -350,7 +350,7 @@ def main():
 
     # Netlist, parasitics and constraints
     variables = {"VIEW_NETLIST": args.netlist, "VIEW_CORNERS": " ".join(args.lib),
-                 "VIEW_MODES": " ".join(args.sdc)}
+                 "VIEW_MODES": " ".join(args.sdc), "VIEW_LOAD": args.load}
     variables.update({f"VIEW_SPEF_{corner}": path for corner, path in args.spef.items()})
     variables.update({f"VIEW_SDC_{mode}": path for mode, path in args.sdc.items()})
     netlist_records = run_timer(report, args, "netlist", variables)

@@ -169,6 +169,10 @@ switch $::env(READ_BACK) {
                     -spef parasitics_$corner
             }
         }
+        # A set_load read with an SDC before its scene exists does not reach
+        # the scene, which left every output with its wire alone, so the
+        # SDCs' load is set again.
+        set_load $::env(VIEW_LOAD) [all_outputs]
         foreach mode $::env(VIEW_MODES) {
             foreach corner $corners {
                 set scene ${corner}_$mode
