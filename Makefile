@@ -56,8 +56,12 @@ include flow/stages.mk
 include flow/clone.mk
 include flow/route.mk
 
+# Release 1.1 ECO
+include eco/eco.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
+include tools/clip_eco.mk
 
 # Checks of our own
 include scripts/checks.mk
@@ -67,7 +71,8 @@ include scripts/checks.mk
 handoff: gds views final_image
 
 # Sign-off from a clean checkout: the whole layout, the sign-off command, then
-# the checks of our own on the final layout
+# the checks of our own on the final layout, for release 1.0 and then for the
+# release 1.1 ECO on its database
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -78,3 +83,4 @@ signoff: handoff
 	signoff run signoff/belluno_cfr.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone check_views
 	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan
+	$(MAKE) eco-signoff

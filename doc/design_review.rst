@@ -229,3 +229,66 @@ The two iterations take a new set in the same cycle, but a sample already in
 flight can have met the old set in iteration 1 and meets the new one in
 iteration 2. The specification states this, and the testbench does not
 compare samples in that window against a single set.
+
+The clip counters of release 1.1 were reviewed before the ECO was made, from
+the requirements, the specification's changes and the ECO plan, by a reviewer
+who had no part in them. The review worked each case on a simulation of the
+patched RTL and on the 1.0 layout, and added C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - Every copy of ``rst_pipe_q[1]`` drives 23 or 24 loads on the 1.0
+       layout, counted through buffers and inverters. The counters read the
+       reset at 37 places, so binding them to any copy breaks the 24-load
+       limit, and 1.0's nets are dont-touch.
+     - medium
+     - The ECO adds copies of ``rst_pipe_q[1]`` of its own, fed like the
+       others, and splits the counters' reset loads over them by place, at
+       most 24 each, with one inverter per copy.
+     - Fanout check on the ECO layout (two new copies, worst register at
+       24); the clone proof pairs them with their original
+   * - C2
+     - Stitching each new flop into the nearest chain link puts the counters
+       into chains 4 and 6 and leaves the chains 32 flops apart, while the
+       scan check allows one.
+     - medium
+     - The number of new flops for each chain is fixed first, so the chains
+       end within one flop of each other, and each group goes in at the
+       nearest link of its own chain.
+     - Floorplan and scan check and the scan shift on the ECO layout
+   * - C3
+     - Two commits in consecutive transfers: the old set's count is
+       overwritten while ``busy`` is high, so "once ``busy`` reads 0 after a
+       commit the register holds the clips under the set before that
+       commit" is false for the second commit.
+     - medium
+     - The interface and the specification limit that rule to a commit made
+       while ``busy`` reads 0, and state that the count of the set replaced
+       by the first of two overlapping commits is lost.
+     - ``clip_count`` (commits in consecutive transfers)
+   * - C4
+     - ``rst_n`` falling between the acknowledge and the fabric side's copy
+       makes the fabric side copy zero cleanly, so "the first read after a
+       compute reset returns the value before it" is false. The window opens
+       up to three ``clk`` cycles before ``ack`` rises, because the internal
+       reset lags ``rst_n``.
+     - low
+     - The interface row and the specification's window are reworded to
+       match.
+     - ``clip_count`` (compute reset outside the window); the window itself
+       is not simulated
+   * - C5
+     - The held counts are still for 14 ``clk`` cycles before ``ack``, not
+       15.
+     - low
+     - The specification says 14. The synchronizer adds at least two
+       ``hclk`` cycles, so the margin is not affected.
+     - Sign-off ``crossings``
