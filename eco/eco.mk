@@ -21,13 +21,24 @@ eco-layout: $(ECO_DB)
 
 # Patched sources
 # The build's copy of the sources takes every patch in turn. The repository's
-# own sources stay those of release 1.0.
+# own sources stay those of release 1.0. Only files whose content changed are
+# copied over, so the later stages, which read the files themselves, run again
+# only when a patch changes what they read.
 $(ECO_APPLIED): $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*.hex)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/src.new < $$patch || exit 1; done
+	cd $(ECO_BUILD)/src.new && find . -type f | while read -r file; do \
+		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")" && cp "$$file" "../src/$$file"; }; \
+	done
+	cd $(ECO_SRC) && find . -type f ! -name applied | while read -r file; do \
+		[ -f "../src.new/$$file" ] || rm "$$file"; \
+	done
+	rm -rf $(ECO_BUILD)/src.new
 	touch $@
+
+$(ECO_RTL_FILES): $(ECO_APPLIED) ;
 
 # Patch netlist as tables
 $(PATCH_DIR)/pins.tsv $(PATCH_DIR)/ports.tsv &: $(PATCH_DIR)/clip_patch.v eco/patch_netlist.py
