@@ -292,3 +292,41 @@ patched RTL and on the 1.0 layout, and added C1 to C5.
      - The specification says 14. The synchronizer adds at least two
        ``hclk`` cycles, so the margin is not affected.
      - Sign-off ``crossings``
+
+A review of release 1.0 as delivered added V1 to V3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - V1
+     - The repository as delivered carries no release tag, so nothing in it
+       names the commit that was signed off.
+     - medium
+     - The README keeps a table of releases with each release's commit and
+       the run that signed it off.
+     - README, section Releases
+   * - V2
+     - The views read-back gives shift-mode setup as +4,422.9 ps, the flow
+       +4,400.8 ps and the sign-off command +4,416.9 ps, and the 22 ps gap is
+       unexplained.
+     - low
+     - The read-back read each SDC before its scenes existed, so the SDC's
+       5 fF output loads never reached them (15.5 ps of the gap on the 1.0
+       build). It now sets the loads again, and reads +4,408.2 ps against
+       the flow's +4,394.3 ps on the same build. The 13.9 ps left come from
+       the timers: the router takes the early arrival at the port budget's
+       reference pin and credits clock reconvergence (9.1 ps), and adds a
+       delay for gate inputs that switch together (3.8 ps).
+     - ``make check_views`` on the 1.0 and 1.1 builds
+   * - V3
+     - The floorplan check reports 57.3% placed utilization and the README
+       59.1% after routing, without saying what each measures.
+     - low
+     - The README names the measure of each utilization figure.
+     - README, targets table

@@ -160,6 +160,57 @@ taps and fill.
      - 57,171
      - 8,865
 
+   * - E1
+     - 5c069c6's final database, first ECO of release 1.1
+     - ECO routed, setup failed, 7 cells moved
+     - -12.6
+     - -16.4
+     - +5.1
+     - 0
+     - 0
+     - 470 added
+     - 
+   * - E2
+     - repair margins, locked route
+     - ECO routed, fanout and equivalence failed
+     - +13.6
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 503 added
+     - 
+   * - E3
+     - two reset copies
+     - ECO routed, checks of our own passed
+     - +6.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 
+     - 
+   * - E4
+     - 92921ae, patch synthesized for 600 ps
+     - ECO routed, checks of our own passed
+     - +27.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 488 added
+     - 
+   * - E5
+     - E4's database, 66b99e1
+     - release 1.1 sign-off, SIGNOFF PASS, recorded
+     - +31.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 57,657
+     - 8,935
+
 Records
 -------
 
@@ -180,3 +231,8 @@ Records
    g2-feed-at-31-taps
    f4-signoff-31-taps
    f5-release-1.0
+   e1-clip-eco-first-run
+   e2-clip-eco-locked-route
+   e3-clip-eco-reset-copies
+   e4-clip-eco-fast-patch
+   e5-clip-eco-signoff

@@ -16,3 +16,20 @@ belluno_cfr,setup_slack_ns,0.031833
 belluno_cfr,synth_cells,49868
 belluno_cfr,timed_endpoints,41761
 belluno_cfr,wire_length_um,280251
+belluno_cfr_eco,bench_cycles_per_sample,8
+belluno_cfr_eco,bench_latency_cycles,314
+belluno_cfr_eco,bench_taps,31
+belluno_cfr_eco,cell_area_um2,8934.8
+belluno_cfr_eco,core_area_um2,17019.5
+belluno_cfr_eco,die_area_um2,18198.8
+belluno_cfr_eco,excepted_endpoints,350
+belluno_cfr_eco,exceptions,16
+belluno_cfr_eco,hold_slack_ns,0.007651
+belluno_cfr_eco,latency_margin_cycles,6
+belluno_cfr_eco,max_delays_ns,16.3335
+belluno_cfr_eco,period_ns,0.889
+belluno_cfr_eco,power_mw,33.0257
+belluno_cfr_eco,setup_slack_ns,0.031833
+belluno_cfr_eco,synth_cells,49954
+belluno_cfr_eco,timed_endpoints,42173
+belluno_cfr_eco,wire_length_um,285371
