@@ -322,6 +322,16 @@ foreach inst $new_insts {
     dict set position [$inst getName] {}
 }
 
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 proc pin_point {iterm} {
     global position
     set inst [$iterm getInst]
@@ -358,23 +368,11 @@ for {set round 0} {$round < 40} {incr round} {
                 lappend others [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
             if {[llength $others]} {
-                set x 0.0
-                set y 0.0
-                foreach point $others {
-                    set x [expr {$x + [lindex $point 0]}]
-                    set y [expr {$y + [lindex $point 1]}]
-                }
-                lappend points [list [expr {$x / [llength $others]}] [expr {$y / [llength $others]}]]
+                lappend points [mean_point $others]
             }
         }
         if {[llength $points]} {
-            set x 0.0
-            set y 0.0
-            foreach point $points {
-                set x [expr {$x + [lindex $point 0]}]
-                set y [expr {$y + [lindex $point 1]}]
-            }
-            dict set next [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+            dict set next [$inst getName] [mean_point $points]
         } else {
             dict set next [$inst getName] [dict get $position [$inst getName]]
         }
@@ -450,13 +448,7 @@ for {set group 0} {$group < $groups} {incr group} {
         $iterm connect [expr {$inverted ? $high : $net}]
         lappend points [pin_point $iterm]
     }
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-    }
-    set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    set middle [mean_point $points]
     dict set position [$copy getName] $middle
     dict set position [$inverter getName] $middle
 }
@@ -675,14 +667,7 @@ dict for {chain group} $groups {
         continue
     }
     set flops [dict get $chains $chain]
-    set x 0.0
-    set y 0.0
-    foreach flop $group {
-        lassign [center $flop] fx fy
-        set x [expr {$x + $fx}]
-        set y [expr {$y + $fy}]
-    }
-    set middle [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    set middle [mean_point [lmap flop $group {center $flop}]]
 
     # Link between two 1.0 flops nearest the group. Links that touch a
     # synchronizer are left alone, since its flops are dont-touch.
