@@ -130,3 +130,16 @@ database (``make eco-signoff``), with the checks of our own on the ECO layout
 (``make eco-checks``) and the equivalence proofs (``make eco-equiv``). CI
 applies the patches, runs the patched model's unit tests and the ECO
 configuration's lock, design and bench checks.
+
+Results
+-------
+
+Run F6 built and signed off both releases from a clean checkout (records E1
+to E5 in ``runs/`` show how the stage got there). The ECO added 488 cells
+(337 patch gates, 3 buffers on patch inputs, 96 counter flops, 2 reset copies
+with their inverters and 48 hold buffers), removed the two tie cells, moved
+no 1.0 cell and rewired 157 1.0 nets. The sign-off command counts 690 nets
+rerouted. Setup at SS stays at +31.8 ps, hold at FF falls from +9.8 ps to
++7.7 ps on a new scan link, and power on the workload rises from 32.8 mW to
+33.0 mW. The counters' worst path keeps +100.4 ps at SS. The layout picture
+of the README marks the new cells.

@@ -180,11 +180,71 @@ dropped and sets ``STATUS.grid_error``, which software clears by a commit with
 ``COMMIT`` bit 1 set. Between bursts the block re-aligns to the first sample
 once it is empty.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clip counters, made as an ECO on the final layout of
+1.0. The ports, pins, outline and placement of every 1.0 cell are unchanged,
+so 1.1 drops into the same place at the top. What changes for integration is
+below. The figures come from run F6.
+
+``CLIP_COUNT`` (0x028, read-only) holds the clipped samples of iteration 1 in
+bits 15:0 and of iteration 2 in bits 31:16, each saturating at 65,535. Every
+transfer of a set loads it with the clips under the set that the transfer
+replaced, so software reads it after a commit, once ``STATUS.busy`` reads 0.
+0x028 was an ERROR address in 1.0. The first ERROR address is now 0x02C, and a
+write to 0x028 gets the ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Scan chain 0 (``hclk``)
+     - 150 flops
+     - 182 flops
+   * - Scan chains 1, 2, 3, 5 (``clk``)
+     - 1,417, 1,417, 1,417, 1,418
+     - 1,427 each
+   * - Scan chains 4, 6, 7 (``clk``)
+     - 1,417 each
+     - 1,426 each
+   * - ``clk`` insertion at SS and FF, skew at SS (ps)
+     - 196.0, 125.1, 21.7
+     - 196.3, 125.3, 21.7
+   * - ``hclk`` insertion at SS and FF, skew at SS (ps)
+     - 120.4, 78.3, 2.7
+     - 123.0, 80.0, 8.1
+   * - Port registers' offset from the mean arrival, ``clk`` at SS (ps)
+     - 10.1
+     - 10.6
+   * - Setup, func, SS, and hold, func, FF (ps)
+     - +31.8, +9.8
+     - +31.8, +7.7
+   * - Setup, shift, SS (ns)
+     - +4.42
+     - +4.36
+   * - Power on the workload, and static drop
+     - 32.8 mW, 1.22%
+     - 33.0 mW, 1.22%
+
+The scan flops of the counters join the existing chains, so the chains keep
+their ports and their order of ``scan_in`` and ``scan_out``, and chains 1 to
+7 stay within one flop of each other. ``hrdata`` now passes one more gate,
+and its 2.0 ns budget is still met. The hold figure is a new scan link at FF
+into a running count. The clip counters reach the
+``hclk`` side as held data on a new crossing, which the sign-off command
+checks with the settings handshake's synchronizer as its qualifier.
+
 Hand-off views
 --------------
 
 The Makefile builds the views below from a clean checkout (``make handoff``).
 All lie in ``build/views`` but the GDS, which is ``build/final/belluno_cfr.gds``.
+The views of release 1.1 (``make eco-handoff``) have the same names and lie
+in ``build/clip_eco/views``, with the GDS in
+``build/clip_eco/final/belluno_cfr.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -243,5 +303,5 @@ from them are timed with that view at every corner, with the SRAM's delays
 derated by 10% early and late, so their slack is an estimate. The worst such path, into the coefficient registers, has
 the margin given in :doc:`stage_timing`. The sign-off command says so in its
 slack check. The SRAMs' power comes from the same view, so power and drop are
-estimates too. Nothing else is open. The sign-off command passed every check,
-and no row is pending.
+estimates too. Nothing else is open. The sign-off command passed every check
+for both releases, and no row is pending.

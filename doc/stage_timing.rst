@@ -207,3 +207,205 @@ unchanged.
      - 75.7
      - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
      - ``u_iter2.u_subtract.sub3_data_q[27]$_DFF_P_/D``
+
+Release 1.1
+-----------
+
+The clip counter ECO of release 1.1 moved a few stages, so the table is
+written again below from the ECO's routed design in run F6 (the release build
+of 6ab52e2). The ECO added loads to the stage 10 excess registers, which the
+counters read, and sinks to clock leaves. Clipper stage 11 lost 4.1 ps in
+iteration 1 and 6.5 ps in iteration 2, the accumulate stage 6.6 ps in
+iteration 1, the pre-add 2.4 ps and the fold 2.9 ps. Every other stage moved
+by less than 1 ps, apart from the filter output register, which keeps over
+690 ps. The least slack by the flow's timer is now iteration 1's accumulate
+stage at +27.2 ps, against +28.2 ps in the clipper in 1.0. The sign-off
+command reads +31.8 ps for both releases. The counters' own paths are not
+pipeline stages and are left out. Their worst setup path at SS keeps +100.4 ps
+(from the hold counter of the settings transfer into a running count), and
+the held counts reach the readable copy with 672.9 ps left of their 889 ps
+bound.
+
+.. list-table:: Worst setup slack into each pipeline stage at SS, in ps, on build/clip_eco/final/belluno_cfr.odb with extracted wires (belluno_cfr.spef) and propagated clocks
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Iteration 1
+     - Iteration 2
+     - Worst path from
+     - To
+   * - Clipper 1, fold
+     - 92
+     - 153.8
+     - 233.6
+     - ``out_valid_q$_SDFF_PP0_/QN``
+     - ``u_iter1.u_clipper.s01_y_q[17]$_SDFF_PP0_/D``
+   * - Clipper 2, vectoring
+     - 94
+     - 39.1
+     - 38.7
+     - ``u_iter2.u_clipper.s01_y_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s02_y_q[18]$_DFF_P_/D``
+   * - Clipper 3, vectoring
+     - 97
+     - 45.9
+     - 30.0
+     - ``u_iter2.u_clipper.s02_y_q[19]$_DFF_P__clone2/QN``
+     - ``u_iter2.u_clipper.s03_x_q[19]$_DFF_P_/D``
+   * - Clipper 4, vectoring
+     - 100
+     - 45.7
+     - 37.2
+     - ``u_iter2.u_clipper.s03_y_q[19]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s04_x_q[18]$_DFF_P_/D``
+   * - Clipper 5, vectoring
+     - 104
+     - 35.4
+     - 42.4
+     - ``u_iter1.u_clipper.s04_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s05_y_q[18]$_DFF_P_/D``
+   * - Clipper 6, vectoring
+     - 108
+     - 32.7
+     - 33.1
+     - ``u_iter1.u_clipper.s05_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter1.u_clipper.s06_y_q[17]$_DFF_P_/D``
+   * - Clipper 7, vectoring
+     - 112
+     - 33.3
+     - 35.4
+     - ``u_iter1.u_clipper.s06_y_q[10]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s07_y_q[18]$_DFF_P_/D``
+   * - Clipper 8, vectoring
+     - 114
+     - 58.1
+     - 43.5
+     - ``u_iter2.u_clipper.s07_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter2.u_clipper.s08_y_q[18]$_DFF_P_/D``
+   * - Clipper 9, vectoring
+     - 78
+     - 40.4
+     - 53.5
+     - ``u_iter1.u_clipper.s08_y_q[19]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s09_x_q[9]$_DFF_P_/D``
+   * - Clipper 10, compare and excess
+     - 81
+     - 76.0
+     - 91.1
+     - ``u_iter1.u_clipper.s09_x_q[1]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s10_excess_q[0]$_DFF_P_/D``
+   * - Clipper 11, rotation
+     - 122
+     - 49.5
+     - 29.0
+     - ``u_iter2.u_clipper.s10_excess_q[1]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s11_x_q[19]$_DFF_P_/D``
+   * - Clipper 12, rotation
+     - 118
+     - 38.8
+     - 31.1
+     - ``u_iter2.u_clipper.s11_y_q[3]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s12_y_q[19]$_DFF_P_/D``
+   * - Clipper 13, rotation
+     - 111
+     - 37.0
+     - 30.7
+     - ``u_iter2.u_clipper.s12_dir_q[4]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s13_x_q[19]$_DFF_P_/D``
+   * - Clipper 14, rotation
+     - 106
+     - 29.7
+     - 48.6
+     - ``u_iter1.u_clipper.s13_x_q[6]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s14_x_q[17]$_DFF_P_/D``
+   * - Clipper 15, rotation
+     - 100
+     - 37.5
+     - 28.2
+     - ``u_iter2.u_clipper.s14_dir_q[8]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s15_x_q[15]$_DFF_P_/D``
+   * - Clipper 16, rotation
+     - 96
+     - 38.7
+     - 35.0
+     - ``u_iter2.u_clipper.s15_x_q[10]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s16_x_q[12]$_DFF_P_/D``
+   * - Clipper 17, rotation
+     - 92
+     - 40.6
+     - 36.0
+     - ``u_iter2.u_clipper.s16_x_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s17_y_q[19]$_DFF_P_/D``
+   * - Clipper 18, rotation
+     - 86
+     - 38.8
+     - 42.2
+     - ``u_iter1.u_clipper.s17_dir_q[14]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s18_y_q[19]$_DFF_P_/D``
+   * - Clipper 19, gain products
+     - 151
+     - 33.4
+     - 32.4
+     - ``u_iter2.u_clipper.s18_x_q[2]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s19_prod_i_q[34]$_DFF_P_/D``
+   * - Clipper 20, rounding and unfold
+     - 50
+     - 220.7
+     - 219.1
+     - ``u_iter2.u_clipper.s19_prod_q_q[9]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s20_noise_q_q[11]$_SDFF_PP0_/D``
+   * - Pre-add
+     - 416
+     - 50.0
+     - 53.7
+     - ``u_iter1.u_tap_line.bcast_phase_q[0]$_SDFF_PP0_/QN``
+     - ``u_iter1.u_tap_line.bcast_preadd_diff_q_q[0][11]$_DFF_P__clone1/D``
+   * - Coefficient register
+     - 512
+     - 570.5
+     - 551.7
+     - ``u_iter2.u_bank1.u_ram.u_macro/rdata_out[49]``
+     - ``u_iter2.u_bank1.bcast_coef_q[49]$_DFF_P__clone1/D``
+   * - Multiply
+     - 1856
+     - 155.8
+     - 154.7
+     - ``u_iter2.u_bank0.bcast_coef_q[20]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.mac[0].mult_minus_b_diff_i_q[10]$_DFF_P_/D``
+   * - Accumulate
+     - 544
+     - 27.2
+     - 37.0
+     - ``u_iter1.u_bank0.mac[1].mult_a_sum_i_q[6]$_DFF_P_/QN``
+     - ``u_iter1.u_bank0.acc_i_q[1][33]$_DFF_P_/D``
+   * - MAC sum
+     - 272
+     - 47.2
+     - 50.0
+     - ``u_iter1.u_bank0.acc_i_q[1][0]$_DFF_P_/QN``
+     - ``u_iter1.u_bank0.sum_i_q[33]$_DFF_P_/D``
+   * - Filter output
+     - 272
+     - 694.1
+     - 681.1
+     - ``u_iter2.u_bank0.sum_q_q[33]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.out_q_q[33]$_DFF_P_/D``
+   * - Subtractor 1, carrier sum
+     - 208
+     - 46.3
+     - 34.4
+     - ``u_iter2.u_bank1.out_q_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub1_sum_q_q[33]$_DFF_P_/D``
+   * - Subtractor 2, rounding
+     - 168
+     - 138.5
+     - 147.6
+     - ``u_iter1.u_subtract.sub1_sum_i_q[10]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub2_round_i_q[24]$_DFF_P_/D``
+   * - Subtractor 3, subtraction and saturation
+     - 69
+     - 94.1
+     - 75.8
+     - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub3_data_q[27]$_DFF_P_/D``

@@ -179,6 +179,69 @@ profiles, whose coefficients are small or regular. The random profile
 segments of the ``threshold`` run catch it, with 461 mismatching outputs in
 the mutant check's run of that mutant.
 
+Release 1.1
+-----------
+
+The clip counters of release 1.1 are verified on the patched copy of the
+sources (``make eco-src``), with the same model, testbench and checks, patched
+as the document Release 1.1: clip counter ECO describes. The repository's
+own model, testbench and vectors stay those of 1.0.
+
+The patched model flags every valid sample whose magnitude exceeds ``KT`` at
+the compare, counts it under the set that the compare used, stops at 65,535,
+and follows what ``CLIP_COUNT`` holds after each transfer and each reset. Its
+11 new unit tests cover saturation, the boundary at a take in both
+iterations, empty slots, thresholds of 0 and 0xFFFF, a clip whose noise
+rounds to zero, and both resets. The vectors of 1.0 come out of the patched
+generator byte for byte.
+
+The ``ahb`` run now expects OKAY and the count on a read of 0x028, ERROR on a
+write or a byte read of it, and ERROR from 0x02C on. The new run
+``clip_count`` plays nine generated segments, each committed, streamed and
+committed again, and checks every read of ``CLIP_COUNT`` against the model:
+
+* ``CLIP_COUNT`` reads 0 after power-up, and a write to 0x028 gets the
+  two-cycle ERROR and changes no register.
+* Thresholds of 0 and 0xFFFF, then two commits in consecutive transfers,
+  whose two loads must both be seen, in order.
+* Takes planned to the cycle, with a compare in the take cycle and one in the
+  cycle after it, in each iteration.
+* Both counts driven to 65,535 by 65,600 samples, the last one compared in
+  the take cycle with the count already full.
+* A compute reset in mid-stream: reads show the old value until the reload
+  loads 0, and counting restarts.
+* A fabric reset: the first read after it gives 0, and the automatic commit
+  loads the clips counted since the last take.
+* Throughout, ``CLIP_COUNT`` may change only while ``STATUS.busy`` is high.
+
+The run takes 10 s in Verilator and 4 s in the simulator. It failed on each
+of 13 bad copies of the patched RTL: counts that wrap in either iteration, a
+take-cycle clip counted under the new set, a held count that wraps, counts
+one cycle late, ``CLIP_COUNT`` not cleared by the fabric reset or the counts
+not by the compute reset, the two halves swapped, a write to 0x028 accepted,
+the slot strobe ignored, a compare with a margin above ``KT``, the first of
+two loads skipped, loads in every cycle or while idle, and a load 8 cycles
+late. Counting iteration 2 without its valid bit is the one model change that
+no run can show, because iteration 1 already masks an empty slot to zero.
+
+Not covered by the testbench: the compute reset whose window the
+specification leaves without an exact outcome, a fabric reset during a
+transfer while the counts run (the specification allows two outcomes), a
+commit during the reload after a compute reset, and long compute resets. The
+saturation segment repeats one constant sample.
+
+The sign-off command's coverage and mutant checks on the patched design
+(``signoff run signoff/belluno_cfr_eco.toml``, run E5) gave 100% of lines and
+branches, and caught 26 of the 30 mutants over all modules and 18 of the 20
+in control logic. The survivors over all modules are those of 1.0 above. Of
+the two in control logic, one is 1.0's captured AHB-Lite address. The other
+holds the reset value of clipper stage 3's valid bit at 1. Stage 3's valid is
+loaded again from stage 2 by the first strobe after the reset, one cycle
+before stage 4 takes it, so the wrong value never leaves the stage, and no
+port shows it. The ECO's own checks (scan shift, four-state reset, SLVT
+share, fanout, floorplan and scan, views) run on its layout with ``make
+eco-checks``.
+
 Checks of our own
 -----------------
 

@@ -86,6 +86,11 @@ eco-checks: $(ECO_FINAL_DIR)/belluno_cfr.odb $(ECO_CHAINS)
 
 eco-equiv: $(ECO_BUILD)/equiv/final/passed
 
+# Worst paths through the new logic, a report only
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL_DIR)/belluno_cfr.odb eco/clip_paths.tcl
+	$(STAGE_ENV) BUILD_DIR=$(ECO_BUILD) $(PNR) eco/clip_paths.tcl 2>&1 | tee $(ECO_BUILD)/paths.log
+
 # Sign-off of release 1.1
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr_eco
 

@@ -210,6 +210,16 @@ taps and fill.
      - 0
      - 57,657
      - 8,935
+   * - F6
+     - 6ab52e2, clean checkout and empty build
+     - releases 1.0 and 1.1, SIGNOFF PASS for both
+     - +31.8 (both)
+     - 0
+     - +9.8 and +7.7
+     - 0
+     - 0
+     - 57,171 and 57,657
+     - 8,865 and 8,935
 
 Records
 -------
@@ -236,3 +246,4 @@ Records
    e3-clip-eco-reset-copies
    e4-clip-eco-fast-patch
    e5-clip-eco-signoff
+   f6-release-1.1

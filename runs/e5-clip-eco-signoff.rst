@@ -61,8 +61,8 @@ nets and the 1.0 nets they touch). The run measured 0, 2, 488 and 690.
      - 0, 0
      - 0, 0
 
-The hold figure is a new scan link into the readable count at FF. The shift
-setup figure is an ``hrdata`` output path, which now passes one more gate.
+The hold figure is a new scan link into a running count at FF
+(``u_iter1.u_tap_line.tap_q[26][3]`` to ``u_clip_count.running2_q[11]``).
 The control draw on the patched RTL holds a survivor that 1.0's draw did not:
 the reset value of clipper stage 3's valid bit stuck at 1. Stage 3's valid is
 loaded again from stage 2 by the first strobe after the reset, one cycle
