@@ -51,7 +51,10 @@ The views read-back, with its output loads now set in every scene, gave on
 
 Afterwards the sign-off command ran once more on the ECO's configuration in
 the same build with the release bars (``signoff run
-signoff/belluno_cfr_eco.toml --release``).
+signoff/belluno_cfr_eco.toml --release``), under which any pending row
+fails. It gave the same verdict::
+
+    SIGNOFF PASS belluno_cfr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Worst paths through the new logic
 ---------------------------------
