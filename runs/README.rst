@@ -4,7 +4,8 @@ Runs
 Every layout run that decided something has a record here. Figures are at SS
 (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, from placement
 parasitics and ideal clocks until a clock tree is built. Cell counts leave out
-taps and fill.
+taps and fill. Runs E1 to E4 give the flow's own timer on the extracted ECO
+layout, and runs marked SIGNOFF the sign-off command's figures.
 
 .. list-table::
    :header-rows: 1
