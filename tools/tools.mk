@@ -13,6 +13,8 @@ PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(if $(SYNTH_PERIOD),grep -q '^Module belluno_cfr: period $(SYNTH_PERIOD)\.000[^0-9]' $(SYNTH_DIR)/estimate.txt \
+		|| { rm -f $@; echo "synthesis did not take clk at $(SYNTH_PERIOD) ps from $(SDC_FILE)"; exit 1; })
 
 # Equivalence
 $(EQUIV_DIR)/synth/passed: $(SYNTH_NETLIST) tools/equiv.sh
