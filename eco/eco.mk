@@ -97,3 +97,21 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr_eco
 eco-signoff: eco-handoff $(ECO_SYNTH_NETLIST)
 	signoff run signoff/belluno_cfr_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_eco.log
 	$(MAKE) eco-checks eco-equiv
+
+# The ECO stage must stop on a start database that ties another set of
+# hrdata bits low, since the patch was synthesized for 1.0's ten
+ECO_GUARD_DIR := $(ECO_BUILD)/guard_bad
+
+.PHONY: eco-guard-bad
+eco-guard-bad: $(ECO_START_DB) $(PATCH_DIR)/pins.tsv $(CLONE_DIR)/chains.txt $(CLONE_DIR)/clones.tsv \
+		eco/clip_eco.tcl tests/cases/clip_eco_bad/tie_extra_bit.tcl
+	rm -rf $(ECO_GUARD_DIR)
+	mkdir -p $(ECO_GUARD_DIR)
+	GOOD_DB=$(ECO_START_DB) BAD_DB=$(ECO_GUARD_DIR)/start.odb \
+		$(PNR) tests/cases/clip_eco_bad/tie_extra_bit.tcl > $(ECO_GUARD_DIR)/tie.log 2>&1
+	! $(STAGE_ENV) BUILD_DIR=$(ECO_GUARD_DIR) START_DB=$(ECO_GUARD_DIR)/start.odb PATCH_DIR=$(PATCH_DIR) \
+		CHAINS_IN=$(CLONE_DIR)/chains.txt CLONES_IN=$(CLONE_DIR)/clones.tsv \
+		$(PNR) eco/clip_eco.tcl > $(ECO_GUARD_DIR)/clip_eco.log 2>&1
+	grep -q "1.0 ties hrdata bits 16 17 19 20 21 23 26 27 28 29 31 low, and the patch was synthesized for another set" \
+		$(ECO_GUARD_DIR)/clip_eco.log
+	@echo "eco-guard-bad: the ECO stage stopped on a start database with hrdata[17] tied low"
