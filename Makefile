@@ -59,6 +59,9 @@ include flow/route.mk
 # Release 1.1 ECO
 include eco/eco.mk
 
+# Release 1.2, the 1.2 GHz speed grade
+include flow/grade_1200.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
@@ -71,8 +74,8 @@ include scripts/checks.mk
 handoff: gds views final_image
 
 # Sign-off from a clean checkout: the whole layout, the sign-off command, then
-# the checks of our own on the final layout, for release 1.0 and then for the
-# release 1.1 ECO on its database
+# the checks of our own on the final layout, for release 1.0, then for the
+# release 1.1 ECO on its database, then for the release 1.2 speed grade
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -84,3 +87,4 @@ signoff: handoff
 	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone check_views
 	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff

@@ -65,9 +65,14 @@ $(FINAL_DIR)/layout.png: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final_image.py
 
 # Views
 # The Liberty views are timed without the SDC's driving cells, which would
-# otherwise be counted into every arc of the model.
-$(VIEWS_DIR)/views.sdc: $(SDC_FILE)
+# otherwise be counted into every arc of the model. A constraints file that
+# reads another from its own folder (VIEWS_SDC_READS) gets that file beside
+# it, also without driving cells.
+VIEWS_SDC_READS ?=
+
+$(VIEWS_DIR)/views.sdc: $(SDC_FILE) $(VIEWS_SDC_READS)
 	mkdir -p $(@D)
+	$(foreach read,$(VIEWS_SDC_READS),grep -v '^[[:space:]]*set_driving_cell' $(read) > $(@D)/$(notdir $(read));)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/belluno_cfr_%.lib: $(FINAL_DIR)/belluno_cfr.odb $(VIEWS_DIR)/belluno_cfr_%.spef \

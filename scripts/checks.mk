@@ -106,3 +106,17 @@ check_views_bad: $(VIEW_FILES) scripts/check_views.py scripts/check_views.tcl
 	grep -Eq "^FAIL  netlist: [0-9]+ ports of belluno_cfr against [0-9]+ LEF signal pins: 1 without a LEF pin \(m_axis_tvalid\)$$" \
 		$(CHECKS_DIR)/views_bad.log
 	grep -q "^VIEWS FAIL" $(CHECKS_DIR)/views_bad.log
+
+# Cells on near-critical setup paths at SS, a report only. On release 1.0's
+# layout at 889 ps, a threshold of 56 ps finds the cells of paths that would
+# miss 833 ps as they stand.
+NEAR_DB ?= $(BUILD)/final/belluno_cfr.odb
+NEAR_SPEF ?= $(BUILD)/final/belluno_cfr.spef
+NEAR_PS ?= 56
+NEAR_REPORT ?= $(BUILD)/timing/near_critical_$(NEAR_PS).tsv
+
+.PHONY: near_critical
+near_critical: scripts/near_critical.tcl
+	mkdir -p $(dir $(NEAR_REPORT))
+	$(STAGE_ENV) NEAR_DB=$(NEAR_DB) NEAR_SPEF=$(NEAR_SPEF) NEAR_PS=$(NEAR_PS) NEAR_REPORT=$(NEAR_REPORT) \
+		$(PNR) scripts/near_critical.tcl 2>&1 | tee $(dir $(NEAR_REPORT))/near_critical.log
