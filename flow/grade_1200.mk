@@ -6,7 +6,7 @@
 # outline, floorplan, macro, pin, grid, scan and clock-gate scripts. The
 # settings that differ from 1.0's are the make variables in GRADE_SETTINGS
 # below, each derived in the plan of "Release 1.2: the 1.2 GHz speed grade"
-# (section Plan); the plan found none needed, and run G1 bore that out.
+# (section Plan); the plan found none needed, and runs H1 and H2 bore that out.
 # Nothing here changes a setting of 1.0's or 1.1's build.
 
 GRADE_BUILD := $(BUILD)/grade_1200
@@ -18,7 +18,8 @@ GRADE_SYNTH_PERIOD := 833
 GRADE_SETTINGS :=
 
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(GRADE_SDC) \
-	VIEWS_SDC_READS=constraints/func.sdc SYNTH_PERIOD=$(GRADE_SYNTH_PERIOD) $(GRADE_SETTINGS)
+	VIEWS_SDC_READS=constraints/func.sdc SYNTH_PERIOD=$(GRADE_SYNTH_PERIOD) RESET_X_PERIOD_NS=0.833 \
+	$(GRADE_SETTINGS)
 
 .PHONY: grade-synth grade-place grade-route grade-handoff grade-checks grade-equiv grade-signoff
 grade-synth: $(ECO_APPLIED)
@@ -33,14 +34,17 @@ grade-route: $(ECO_APPLIED)
 grade-handoff: $(ECO_APPLIED)
 	$(GRADE_MAKE) handoff
 
-# Checks of our own on the grade's layout, as for 1.0
+# Checks of our own on the grade's layout, as for 1.0. The floorplan check
+# takes the synthesis figures of 1.0, from which the fixed outline was
+# derived, as 1.1's does.
 grade-checks: grade-handoff
 	$(GRADE_MAKE) SCAN_NETLIST=$(GRADE_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(GRADE_BUILD)/clone/chains.txt \
 		SLVT_NETLIST=$(GRADE_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(GRADE_FINAL_DIR)/belluno_cfr.odb \
 		CLOCK_TREE_SPEF=$(GRADE_FINAL_DIR)/belluno_cfr.spef \
 		checks check_fanout stage_table clock_tree_report check_views
 	$(GRADE_MAKE) FLOORPLAN_CHECK_DEF=$(GRADE_BUILD)/clone/belluno_cfr.def \
-		FLOORPLAN_CHECK_CHAINS=$(GRADE_BUILD)/clone/chains.txt check_floorplan
+		FLOORPLAN_CHECK_CHAINS=$(GRADE_BUILD)/clone/chains.txt FLOORPLAN_CHECK_AREA=$(SYNTH_DIR)/area.json \
+		check_floorplan
 	$(MAKE) grade-macros
 
 # The SRAMs stand where 1.1's stand

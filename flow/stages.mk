@@ -72,10 +72,11 @@ $(PLACE_DIR)/layout.png: $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 # Floorplan and scan check
 FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
 FLOORPLAN_CHECK_CHAINS ?= $(CHAINS)
+FLOORPLAN_CHECK_AREA ?= $(SYNTH_DIR)/area.json
 
 check_floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_CHAINS)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --chains $(FLOORPLAN_CHECK_CHAINS) \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --area $(SYNTH_DIR)/area.json \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --area $(FLOORPLAN_CHECK_AREA) \
 		--flow $(FLOW_DIR)
 
 # The check must fail on a layout with known faults

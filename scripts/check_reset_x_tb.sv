@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-    localparam real CLK_PERIOD  = 0.889;
     localparam real HCLK_PERIOD = 4.0;
     localparam int  RESET_CYCLES = 8;
     localparam int  RUN_CYCLES   = 400;
@@ -21,7 +20,15 @@ module reset_x_tb;
     logic         hresp;
     logic [7:0]   scan_out;
 
-    always #(CLK_PERIOD / 2.0) clk = ~clk;
+    // clk runs at +period_ns (ns), 0.889 unless given
+    real clk_period = 0.889;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period))
+            clk_period = 0.889;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
     always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
     // Inputs known and idle
@@ -88,7 +95,7 @@ module reset_x_tb;
 
     initial begin
         // The check means nothing unless the outputs really start unknown.
-        #(0.25 * CLK_PERIOD);
+        #(0.25 * clk_period);
         if (!$isunknown({m_axis_tvalid, obs_out_valid, hreadyout, hresp})) begin
             $display("RESET X FAIL  outputs known before any reset, the design did not start from X");
             $error("no X at start");
@@ -116,7 +123,7 @@ module reset_x_tb;
         repeat (RUN_CYCLES) @(negedge clk);
 
         if (failures == 0)
-            $display("RESET X PASS  %0d cycles checked, no output unknown", checked);
+            $display("RESET X PASS  %0d cycles checked at %0.3f ns, no output unknown", checked, clk_period);
         else begin
             $display("RESET X FAIL  %0d unknown outputs in %0d cycles", failures, checked);
             $error("unknown outputs after reset");

@@ -31,10 +31,13 @@ check_scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	grep -Eq "^chain 3: [0-9]+ flops, [0-9]+ bits compared, [1-9][0-9]* wrong" \
 		$(CHECKS_DIR)/scan_shift_bad.log
 
-# Outputs known after reset
+# Outputs known after reset, with clk at the build's period
+RESET_X_PERIOD_NS ?= 0.889
+
 check_reset_x: $(RTL_FILES) scripts/check_reset_x_tb.sv
 	$(PYTHON) scripts/check_reset_x.py --sources $(RTL_FILES) $(BENCH_MODELS) \
-		--bench scripts/check_reset_x_tb.sv --simulator "$(RESET_X_SIM)" --work $(CHECKS_DIR)/reset_x
+		--bench scripts/check_reset_x_tb.sv --simulator "$(RESET_X_SIM) +period_ns=$(RESET_X_PERIOD_NS)" \
+		--work $(CHECKS_DIR)/reset_x
 
 check_reset_x_bad: $(RTL_FILES) scripts/check_reset_x_tb.sv
 	rm -rf $(CHECKS_DIR)/reset_x_bad
@@ -43,7 +46,7 @@ check_reset_x_bad: $(RTL_FILES) scripts/check_reset_x_tb.sv
 	patch -d $(CHECKS_DIR)/reset_x_bad -p1 < $(CHECK_CASES)/check_reset_x_bad/output_reset.patch
 	! $(PYTHON) scripts/check_reset_x.py \
 		--sources $(addprefix $(CHECKS_DIR)/reset_x_bad/,$(RTL_FILES)) $(BENCH_MODELS) \
-		--bench scripts/check_reset_x_tb.sv --simulator "$(RESET_X_SIM)" \
+		--bench scripts/check_reset_x_tb.sv --simulator "$(RESET_X_SIM) +period_ns=$(RESET_X_PERIOD_NS)" \
 		--work $(CHECKS_DIR)/reset_x_bad > $(CHECKS_DIR)/reset_x_bad.log
 	grep -q "^X/Z  m_axis_tvalid" $(CHECKS_DIR)/reset_x_bad.log
 	grep -q "^RESET X FAIL" $(CHECKS_DIR)/reset_x_bad.log
