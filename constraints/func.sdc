@@ -1,7 +1,10 @@
 # Belluno-CFR functional mode, in ps and fF
 
 # Clocks
-set clk_period 889
+# A speed grade's constraints set clk_period before they read this file.
+if {![info exists clk_period]} {
+    set clk_period 889
+}
 set hclk_period 4000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]

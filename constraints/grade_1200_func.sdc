@@ -1,22 +1,13 @@
 # Belluno-CFR 1.2 GHz speed grade (release 1.2), functional mode, in ps and fF
 #
 # The block's functional constraints (func.sdc, beside this file) with the
-# compute clock at 833 ps in place of 889 ps. The block's file is read and its
-# one period line is replaced, so that the two files cannot drift apart; a
-# block file with no such line, or with more than one, stops here. What that
-# file derives from the period follows it (test ports, the compute reset's
-# bound, the one-period bound on the crossings), and its fixed figures stay
-# (hclk, the AHB-Lite budgets, uncertainty, derates, drivers and loads).
+# compute clock at 833 ps in place of 889 ps. What that file derives from the
+# period follows it (test ports, the compute reset's bound, the one-period
+# bound on the crossings), and its fixed figures stay (hclk, the AHB-Lite
+# budgets, uncertainty, derates, drivers and loads).
 
-set grade_clk_period 833
-set grade_block_sdc [file join [file dirname [info script]] func.sdc]
-set grade_channel [open $grade_block_sdc r]
-set grade_text [read $grade_channel]
-close $grade_channel
-if {[regsub -all -line {^set clk_period 889$} $grade_text "set clk_period $grade_clk_period" grade_text] != 1} {
-    error "grade_1200_func.sdc: $grade_block_sdc must set clk_period to 889 on exactly one line"
-}
-eval $grade_text
+set clk_period 833
+source [file join [file dirname [info script]] func.sdc]
 
 # Sample streams and observation bus
 # The outside delays stay at release 1.1's, 355.6 ps and 444.5 ps, because
