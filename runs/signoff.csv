@@ -16,6 +16,23 @@ belluno_cfr,setup_slack_ns,0.031833
 belluno_cfr,synth_cells,49868
 belluno_cfr,timed_endpoints,41761
 belluno_cfr,wire_length_um,280251
+belluno_cfr_1200,bench_cycles_per_sample,8
+belluno_cfr_1200,bench_latency_cycles,314
+belluno_cfr_1200,bench_taps,31
+belluno_cfr_1200,cell_area_um2,9141.85
+belluno_cfr_1200,core_area_um2,17019.5
+belluno_cfr_1200,die_area_um2,18198.8
+belluno_cfr_1200,excepted_endpoints,350
+belluno_cfr_1200,exceptions,16
+belluno_cfr_1200,hold_slack_ns,0.011626
+belluno_cfr_1200,latency_margin_cycles,6
+belluno_cfr_1200,max_delays_ns,16.2495
+belluno_cfr_1200,period_ns,0.833
+belluno_cfr_1200,power_mw,34.9547
+belluno_cfr_1200,setup_slack_ns,0.030581
+belluno_cfr_1200,synth_cells,50405
+belluno_cfr_1200,timed_endpoints,42181
+belluno_cfr_1200,wire_length_um,278429
 belluno_cfr_eco,bench_cycles_per_sample,8
 belluno_cfr_eco,bench_latency_cycles,314
 belluno_cfr_eco,bench_taps,31
