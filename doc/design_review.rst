@@ -330,3 +330,116 @@ A review of release 1.0 as delivered added V1 to V3.
      - low
      - The README names the measure of each utilization figure.
      - README, targets table
+
+The plan of the 1.2 GHz speed grade (:doc:`grade_1200`, section Plan) was
+reviewed against the requirements and the specification by a reviewer who
+had no part in it, with the first routed layout of the grade (run H1) at
+hand for concrete cases. The review added K1 to K10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - K1
+     - The plan keeps the stream and observation budgets as shares of the
+       period, so at 833 ps the top gets 333.2 ps and 416.5 ps outside the
+       block where 1.1 gave it 355.6 ps and 444.5 ps. That delay is mostly
+       top-level wire, which does not speed up with the clock, so 66 stream
+       pins lose 21.8 ps and 514 observation pins 28.5 ps at the top.
+     - high
+     - The grade's constraints keep 1.1's outside delays on both
+       interfaces (42.7% and 53.4% of 833 ps, above the specification's
+       40% and 50%). The block had 160 ps or more to spare on these paths.
+     - Sign-off ``sdc`` and ``slack`` on the grade (run H2 and the
+       release run)
+   * - K2
+     - The grade's ``clk`` insertion differs from 1.1's (187.5 against
+       196.3 ps at SS, 119.3 against 125.3 ps at FF), so a top balanced to
+       1.1's figures captures inputs 8.8 ps early at SS and sees outputs
+       6.0 ps early at FF.
+     - low
+     - The integration notes give the grade's own insertion, and the top
+       is to be timed with the grade's Liberty views.
+     - ``clock_tree_report`` on the grade; integration notes, section
+       Release 1.2
+   * - K3
+     - The two ``clk`` synchronizers (settings request and reset) lose 56 ps
+       of resolution time, and neither release states a resolution time
+       constant or an MTBF. A hold buffer hangs on the first stage of the
+       request synchronizer.
+     - low
+     - None in this release. The first-to-second stage paths keep +685.0 ps
+       (request) and +706.8 ps (reset) at SS on the grade's first layout
+       (run H1). The MTBF is listed as open, since no resolution time
+       constant of the kit's flops is at hand.
+     - Listed as open in the README
+   * - K4
+     - The plan says LVT gives the flops and clock buffers, but every clock
+       buffer is SLVT (BUFx12 and BUFx8) in both releases, and 284 flops and
+       clock gates of the grade are SLVT.
+     - low
+     - The plan is corrected. The share check counts these cells, and the
+       grade stays at 15.1%.
+     - SLVT share check on the grade
+   * - K5
+     - The power estimate of 35.5 mW does not follow the plan's own rule,
+       which gives 35.2 mW and less, since the ``hclk`` side stays at
+       250 MHz. The added SLVT cells leak about 0.01 to 0.04 mW at TT, not a
+       few tenths.
+     - low
+     - The plan's figures are corrected and marked as estimates.
+     - Sign-off ``power`` and ``ir`` on the grade
+   * - K6
+     - The plan's list of stages that set the clock leaves out the compare
+       stage (+76.0 and +91.1 ps at 889 ps) and the final subtraction
+       (+94.1 and +75.8 ps), which would keep about 20 ps at 833 ps and be
+       the next limits.
+     - low
+     - The plan names both.
+     - The grade's stage table
+   * - K7
+     - The worst hold path at FF ends on an SRAM data pin (``hwdata[22]`` to
+       ``wdata_in[54]``, +11.0 ps) and rests on the SRAM's typical-only view,
+       but is not marked as an estimate.
+     - low
+     - The results give the worst hold path through cells alone beside it,
+       and mark the SRAM one as an estimate.
+     - Sign-off ``slack`` at FF
+   * - K8
+     - The specification, interface and integration notes give 889 ps
+       figures only, the integration notes give the latency as 2.79 us where
+       it is 279.1 ns, and nothing says that the grade needs exactly 8
+       cycles a sample (150 Msps), so a radio that stays at 140.625 Msps
+       would be off the grid.
+     - low
+     - The integration notes get a section on the grade with its clock,
+       budgets, insertion, rate, power and drop, and the latency is
+       corrected. The interface and specification name the grade's clock.
+     - Integration notes, section Release 1.2
+   * - K9
+     - The four-state reset check runs its clock at 889 ps whatever the
+       build, so the grade's check ran at the wrong period.
+     - low
+     - The check takes the period as an argument, and the grade runs it at
+       0.833 ns.
+     - ``check_reset_x`` on the grade (442 cycles at 0.833 ns)
+   * - K10
+     - The grade's first run had no record, and ``runs/signoff.csv`` had no
+       rows for the grade's configuration.
+     - low
+     - Runs H1 to H3 are recorded, and the grade's figures are recorded
+       with the sign-off command.
+     - Sign-off ``record`` on the grade
+
+A review of release 1.1 as delivered added W1. The ECO stage stops when 1.0's
+database ties another set of ``hrdata`` bits low than the ten that the patch
+was synthesized for, and that guard had never been seen to fail. ``make
+eco-guard-bad`` now moves ``hrdata[17]`` onto the tie net of ``hrdata[16]``
+in a copy of 1.0's final database and runs the ECO stage on it, which stops
+with "1.0 ties hrdata bits 16 17 19 20 21 23 26 27 28 29 31 low, and the
+patch was synthesized for another set" (run W1).

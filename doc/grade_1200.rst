@@ -16,8 +16,12 @@ Period and port budgets
 
 The grade's functional constraints are the block's, with ``clk`` at 833 ps in
 place of 889 ps (``constraints/grade_1200_func.sdc`` reads the block's file and
-replaces its one period line). Shift mode has no figure that follows ``clk``,
-so it keeps the block's constraints unchanged.
+replaces its one period line). The outside delays of the sample streams and
+the observation bus stay at release 1.1's figures in ps, because they are
+mostly wire at the top and do not shrink with the clock (review case K1). At
+833 ps they are 42.7% and 53.4% of the period, more than the 40% and 50% that
+the specification asks for. Shift mode has no figure that follows ``clk``, so
+it keeps the block's constraints unchanged.
 
 .. list-table:: Budgets at 833 ps, in ps (outside the block / left inside)
    :header-rows: 1
@@ -27,13 +31,13 @@ so it keeps the block's constraints unchanged.
      - 1.1 at 889 ps
      - Grade at 833 ps
    * - Sample streams, in and out
-     - 40% of ``clk``
+     - 40% of ``clk``, and no less than 1.1's
      - 355.6 / 533.4
-     - 333.2 / 499.8
+     - 355.6 / 477.4
    * - Observation bus, in and out
-     - 50% of ``clk``
+     - 50% of ``clk``, and no less than 1.1's
      - 444.5 / 444.5
-     - 416.5 / 416.5
+     - 444.5 / 388.5
    * - Scan and test inputs on ``clk`` (functional mode)
      - 50% of ``clk``
      - 444.5
@@ -66,14 +70,17 @@ The stage table of release 1.0 (Pipeline stage timing) shows which stages
 set the clock: the CORDIC vectoring and rotation stages of both clippers
 (+28.2 to +58.1 ps at 889 ps), the gain products (+32.4), the accumulate
 stage (+27.2 in 1.1), the MAC sum (+46.8), the pre-add (+50.0) and the
-carrier sum (+34.4). Unchanged, these would miss 833 ps by up to 29 ps; the
-fold, rounding, multiply, coefficient and output stages keep 139 ps or more
-and stay met.
+carrier sum (+34.4). Unchanged, these would miss 833 ps by up to 29 ps. The
+compare stage (+76.0) and the final subtraction (+75.8) would keep about
+20 ps and come next. The fold, rounding, multiply, coefficient and output
+stages keep 139 ps or more and stay met.
 
-The margin is bought where release 1.0 bought its own: synthesis maps every
-path against the grade's period with LVT and SLVT cells mixed (the first
-flavour, LVT, gives the flops and clock buffers), and each repair stage
-resizes and swaps flavours against it. On 1.0's routed layout
+The margin is bought where release 1.0 bought its own. Synthesis maps every
+path against the grade's period with LVT and SLVT cells mixed, and each
+repair stage resizes and swaps flavours against it. The flops are mostly LVT,
+while the clock tree is built of SLVT buffers in every release and a few
+hundred flops and clock gates are SLVT where timing asked for it; the share
+check counts them all. On 1.0's routed layout
 (``make near_critical``), 3,995 of 56,958 cells lie on paths with less than
 56 ps of slack at 889 ps, and 2,607 of them are SLVT already; 10,481 lie
 below 100 ps. Even if every cell below 100 ps became SLVT, the share would
@@ -89,19 +96,24 @@ SS, like 1.0's at 889 ps.
 Hold, power and drop
 ~~~~~~~~~~~~~~~~~~~~
 
-Hold is timed at FF and does not depend on the period; more SLVT cells make
+Hold is timed at FF and does not depend on the period. More SLVT cells make
 short paths shorter, so hold repair (margins 15 ps at the tree, 15 ps after
 routing, 10 ps in the repair stage, as in 1.0) may add buffers on paths
-between near neighbours. Release 1.1 keeps +7.7 ps of hold; the grade is held
-to the same limit (no negative hold at FF in either mode).
+between near neighbours. Release 1.1 keeps +7.7 ps of hold, and the grade is
+held to the same limit (no negative hold at FF in either mode). Paths into
+the SRAMs' data pins are timed with their typical-only view, so their hold
+slack is an estimate, and the results give the worst path through cells
+alone beside it (review case K7).
 
 Release 1.1 takes 33.0 mW on the workload: 26.1 mW internal, 6.2 mW
 switching, 0.67 mW leakage, with 3.2 mW in the clock network and 15.7 mW in
-the four SRAMs. All but leakage scales with the clock, so the grade should
-take about 35.5 mW (plus the leakage of the added SLVT cells, a few tenths of
-a milliwatt at TT). The static drop follows the current: 1.22% at 33.0 mW
-gives about 1.3% at 35.5 mW, against the limit of 3% per rail. The grid is
-1.0's and is not changed.
+the four SRAMs. If all but leakage scaled with the clock, the grade would
+take (33.0 - 0.67) x 889 / 833 + 0.67 = 35.2 mW. That is an upper estimate,
+because the ``hclk`` side stays at 250 MHz, and the added SLVT cells leak only
+about 0.01 to 0.04 mW more at TT. The static drop follows the current: 1.22%
+at 33.0 mW gives about 1.30% at 35.2 mW, against the limit of 3% per rail.
+The SRAMs' share comes from their typical-only view, so both figures are
+estimates. The grid is 1.0's and is not changed.
 
 Function at the faster clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ Latency and throughput
 
 The block takes one sample every 8 cycles of ``clk`` and gives every accepted
 sample back exactly ``L = 66 + 8 * TAPS`` cycles later, 314 cycles at the
-built length of 31 taps (2.79 us). The testbench measures both on every sample
+built length of 31 taps (279.1 ns at 889 ps). The testbench measures both on every sample
 of every run and prints ``FIGURE cycles_per_sample 8.00`` and ``FIGURE
 latency_cycles 314``, which the sign-off command records as
 ``bench_cycles_per_sample`` and ``bench_latency_cycles`` (run F5 in

@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - west
-     - compute clock, 889 ps
+     - compute clock, 889 ps (833 ps in the speed grade of release 1.2)
    * - ``rst_n``
      - in
      - 1

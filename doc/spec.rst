@@ -328,7 +328,7 @@ reset is an ordinary transfer and copies the counts in the same way.
 
 The count stops at 65,535 rather than wrapping, so a saturated value means
 "at least 65,535". At one sample in 8 cycles a count saturates after
-524,280 cycles (466 us) of clipping samples.
+524,280 cycles (466 us at 889 ps, 437 us at 833 ps) of clipping samples.
 
 Resets of the counters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +418,9 @@ sample presented at least ``16M + 8`` cycles after the take.
 Clocks and test
 ---------------
 
-``clk`` (889 ps) reaches the datapath, the SRAMs' read side and the observation
+``clk`` (889 ps, or 833 ps in the 1.2 GHz speed grade of release 1.2, which
+the document Release 1.2: the 1.2 GHz speed grade describes) reaches the
+datapath, the SRAMs' read side and the observation
 pipeline. ``hclk`` (4 ns, asynchronous to ``clk``) reaches the AHB-Lite slave,
 the staging and committed registers and the SRAMs' write side. The SRAMs are
 the only path between the domains besides the settings handshake and the status

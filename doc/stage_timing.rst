@@ -409,3 +409,201 @@ bound.
      - 75.8
      - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
      - ``u_iter2.u_subtract.sub3_data_q[27]$_DFF_P_/D``
+
+Release 1.2 at 833 ps
+---------------------
+
+The speed grade of release 1.2 is laid out again from a synthesis for
+833 ps, so every stage moved. The table below is written from the grade's
+routed design in run H3 (commit 53c2cbd). Synthesis for the shorter period
+gave most stages more margin than 1.0 had at 889 ps: the CORDIC stages keep
+31.9 to 71.1 ps, against 28.2 to 58.1 ps in 1.0. The least slack by the flow's
+timer is iteration 1's accumulate stage at +26.2 ps, followed by the
+rotations into clipper stages 13 (+31.9 ps) and 12 (+33.3 ps) and the carrier
+sum (+34.4 ps). The stages that held the alignment with hundreds of ps to
+spare at 889 ps keep 102 ps or more. The sign-off command reads +34.4 ps on
+the same layout.
+
+.. list-table:: Worst setup slack into each pipeline stage at SS, in ps, on build/grade_1200/final/belluno_cfr.odb with extracted wires (belluno_cfr.spef) and propagated clocks
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Iteration 1
+     - Iteration 2
+     - Worst path from
+     - To
+   * - Clipper 1, fold
+     - 94
+     - 102.8
+     - 142.5
+     - ``out_valid_q$_SDFF_PP0_/QN``
+     - ``u_iter1.u_clipper.s01_x_q[16]$_SDFF_PP0_/D``
+   * - Clipper 2, vectoring
+     - 93
+     - 48.3
+     - 47.2
+     - ``u_iter2.u_clipper.s01_x_q[4]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_clipper.s02_x_q[19]$_DFF_P_/D``
+   * - Clipper 3, vectoring
+     - 96
+     - 41.9
+     - 51.5
+     - ``u_iter1.u_clipper.s02_y_q[19]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s03_y_q[15]$_DFF_P_/D``
+   * - Clipper 4, vectoring
+     - 100
+     - 42.0
+     - 51.4
+     - ``u_iter1.u_clipper.s03_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter1.u_clipper.s04_x_q[19]$_DFF_P_/D``
+   * - Clipper 5, vectoring
+     - 104
+     - 49.7
+     - 36.6
+     - ``u_iter2.u_clipper.s04_y_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s05_x_q[19]$_DFF_P_/D``
+   * - Clipper 6, vectoring
+     - 108
+     - 48.5
+     - 53.4
+     - ``u_iter1.u_clipper.s05_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s06_x_q[17]$_DFF_P_/D``
+   * - Clipper 7, vectoring
+     - 111
+     - 53.3
+     - 40.4
+     - ``u_iter2.u_clipper.s06_y_q[10]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s07_y_q[15]$_DFF_P_/D``
+   * - Clipper 8, vectoring
+     - 116
+     - 53.6
+     - 53.0
+     - ``u_iter2.u_clipper.s07_y_q[12]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s08_y_q[18]$_DFF_P_/D``
+   * - Clipper 9, vectoring
+     - 78
+     - 60.9
+     - 64.8
+     - ``u_iter1.u_clipper.s08_x_q[15]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s09_x_q[16]$_DFF_P_/D``
+   * - Clipper 10, compare and excess
+     - 80
+     - 50.5
+     - 51.8
+     - ``u_iter1.u_clipper.s09_x_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s10_excess_q[9]$_DFF_P_/D``
+   * - Clipper 11, rotation
+     - 122
+     - 53.2
+     - 53.7
+     - ``u_iter1.u_clipper.s10_dir_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s11_y_q[19]$_DFF_P_/D``
+   * - Clipper 12, rotation
+     - 117
+     - 33.3
+     - 71.1
+     - ``u_iter1.u_clipper.s11_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s12_x_q[16]$_DFF_P_/D``
+   * - Clipper 13, rotation
+     - 111
+     - 31.9
+     - 40.9
+     - ``u_iter1.u_clipper.s12_y_q[4]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s13_y_q[19]$_DFF_P_/D``
+   * - Clipper 14, rotation
+     - 106
+     - 54.0
+     - 55.2
+     - ``u_iter1.u_clipper.s13_dir_q[6]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s14_y_q[19]$_DFF_P_/D``
+   * - Clipper 15, rotation
+     - 102
+     - 40.4
+     - 52.7
+     - ``u_iter1.u_clipper.s14_dir_q[8]$_DFF_P__clone1/QN``
+     - ``u_iter1.u_clipper.s15_x_q[13]$_DFF_P_/D``
+   * - Clipper 16, rotation
+     - 97
+     - 55.7
+     - 35.7
+     - ``u_iter2.u_clipper.s15_y_q[10]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s16_y_q[19]$_DFF_P_/D``
+   * - Clipper 17, rotation
+     - 91
+     - 55.9
+     - 38.0
+     - ``u_iter2.u_clipper.s16_dir_q[12]$_DFF_P__clone1/QN``
+     - ``u_iter2.u_clipper.s17_y_q[14]$_DFF_P_/D``
+   * - Clipper 18, rotation
+     - 86
+     - 51.8
+     - 46.3
+     - ``u_iter2.u_clipper.s17_x_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s18_y_q[18]$_DFF_P_/D``
+   * - Clipper 19, gain products
+     - 150
+     - 45.2
+     - 35.4
+     - ``u_iter2.u_clipper.s18_x_q[5]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s19_prod_i_q[30]$_DFF_P_/D``
+   * - Clipper 20, rounding and unfold
+     - 50
+     - 163.6
+     - 233.1
+     - ``u_iter1.u_clipper.s19_prod_q_q[24]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s20_noise_q_q[11]$_SDFF_PP0_/D``
+   * - Pre-add
+     - 416
+     - 54.7
+     - 46.8
+     - ``u_iter2.u_tap_line.bcast_phase_q[1]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_tap_line.bcast_preadd_diff_i_q[0][12]$_DFF_P__clone1/D``
+   * - Coefficient register
+     - 512
+     - 502.7
+     - 517.2
+     - ``u_iter1.u_bank0.u_ram.u_macro/rdata_out[6]``
+     - ``u_iter1.u_bank0.bcast_coef_q[6]$_DFF_P__clone1/D``
+   * - Multiply
+     - 1856
+     - 102.9
+     - 113.2
+     - ``u_iter1.u_tap_line.bcast_preadd_diff_i_q[1][0]$_DFF_P_/QN``
+     - ``u_iter1.u_bank0.mac[1].mult_minus_b_diff_i_q[6]$_DFF_P_/D``
+   * - Accumulate
+     - 544
+     - 26.2
+     - 41.4
+     - ``u_iter1.u_bank1.mac[1].mult_a_sum_q_q[30]$_DFF_P_/QN``
+     - ``u_iter1.u_bank1.acc_q_q[1][26]$_DFF_P_/D``
+   * - MAC sum
+     - 272
+     - 49.1
+     - 38.9
+     - ``u_iter2.u_bank0.acc_i_q[1][0]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.sum_i_q[33]$_DFF_P_/D``
+   * - Filter output
+     - 272
+     - 652.0
+     - 635.8
+     - ``u_iter2.u_bank0.sum_i_q[3]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.out_i_q[3]$_DFF_P_/D``
+   * - Subtractor 1, carrier sum
+     - 208
+     - 34.4
+     - 54.2
+     - ``u_iter1.u_bank0.out_i_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub1_sum_i_q[33]$_DFF_P_/D``
+   * - Subtractor 2, rounding
+     - 168
+     - 111.5
+     - 112.9
+     - ``u_iter1.u_subtract.sub1_sum_i_q[10]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub2_round_i_q[24]$_DFF_P_/D``
+   * - Subtractor 3, subtraction and saturation
+     - 69
+     - 49.5
+     - 48.6
+     - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub3_data_q[22]$_DFF_P_/D``
