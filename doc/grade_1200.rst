@@ -11,12 +11,15 @@ for the grade. Releases 1.0 and 1.1 stay as they are.
 Plan
 ----
 
+The plan was written beside the grade's first layout (run H1), which ran
+1.0's flow unchanged at 833 ps, and was then reviewed.
+
 Period and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's functional constraints are the block's, with ``clk`` at 833 ps in
-place of 889 ps (``constraints/grade_1200_func.sdc`` reads the block's file and
-replaces its one period line). The outside delays of the sample streams and
+place of 889 ps (``constraints/grade_1200_func.sdc`` sets the period and then
+reads the block's file, which sets 889 ps only when no period is set). The outside delays of the sample streams and
 the observation bus stay at release 1.1's figures in ps, because they are
 mostly wire at the top and do not shrink with the clock (review case K1). At
 833 ps they are 42.7% and 53.4% of the period, more than the 40% and 50% that
@@ -125,3 +128,94 @@ side copies them. The observation bus keeps its two registers, and its path
 from the north bank to the south bank is register to register within one
 period. The testbench runs every test at 833 ps (design description of the
 grade).
+
+Review
+------
+
+A reviewer who had no part in the plan worked its cases against the
+requirements, the specification and the grade's first layout (run H1). Ten
+findings, K1 to K10, are in the table of the Design review with their fixes
+and coverage. The one of high severity, K1, changed the constraints: the
+outside budgets of the streams and the observation bus stay at 1.1's figures
+in ps. The others corrected the plan's figures and documents, ran the
+four-state reset check at the grade's period, and recorded the runs. The
+resolution time of the two ``clk`` synchronizers (K3) stays open.
+
+How the grade is built
+----------------------
+
+``make grade-handoff`` runs 1.0's stages in ``build/grade_1200`` on the
+patched copy of the sources, with the grade's constraints and no other
+setting changed (``flow/grade_1200.mk``). Synthesis stops unless it took
+``clk`` at 833 ps. The floorplan script places the SRAMs and pins exactly
+where 1.1 has them, which ``make grade-macros`` and the sign-off command's
+``frozen`` check (ports, pins, pin order and outline against 1.1's final
+DEF) confirm. ``make grade-signoff`` runs the sign-off command on
+``signoff/belluno_cfr_1200.toml``, then the checks of our own
+(``grade-checks``) and the proofs (``grade-equiv``): the synthesized netlist
+against the patched RTL, the placed netlist against it with scan held off,
+and the cloned netlist against the placed one.
+
+Results
+-------
+
+The grade closed on the first layout, with 1.0's flow as it stands (run H1),
+and kept closing with the review's stricter budgets (runs H2 and H3). The
+figures below are the sign-off command's, from the release run F7 (a clean
+checkout of e532b18), against release 1.1 from run F6.
+
+.. list-table:: Release 1.1 at 889 ps against the grade at 833 ps
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 at 889 ps (run F6)
+     - 1.2 at 833 ps (run F7)
+   * - Setup, func, SS (ps)
+     - +31.8
+     - +30.6
+   * - Hold, func, FF (ps)
+     - +7.7
+     - +11.6
+   * - Setup, shift, SS (ns)
+     - +4.36
+     - +4.44
+   * - Placed cells (fill and taps left out)
+     - 57,657
+     - 59,909
+   * - SLVT share of cells
+     - 13.3%
+     - 15.1%
+   * - Cell area (um2)
+     - 8,934.8
+     - 9,141.8
+   * - Utilization, every cell and SRAM over the core
+     - 59.6%
+     - 60.8%
+   * - Wire length (um)
+     - 285,371
+     - 278,429
+   * - Power on the workload (mW)
+     - 33.03
+     - 34.95
+   * - of it internal, switching, leakage (mW)
+     - 26.13, 6.23, 0.67
+     - 27.75, 6.52, 0.69
+   * - of it in the clock network, in the SRAMs (mW)
+     - 3.23, 15.66
+     - 3.45, 16.47
+   * - Static drop, worst rail
+     - 1.22% (8.5 mV)
+     - 1.38% (9.7 mV, ``VSS``)
+
+Power came out at 34.95 mW, inside the plan's upper estimate of 35.2 mW.
+The drop rose by 13% against 6% for the power. The worst point moved to
+``VSS`` near the north edge above the observation band (93.7, 104.2 um),
+where the grade placed more logic, and stays at less than half the limit of
+3%. The hold figure is a path through cells (``obs_in_data[147]`` into the
+observation bank), not one into an SRAM.
+
+The paths that limit the grade are the accumulate stage of iteration 1
+(+30.6 ps by the sign-off command, +26.2 ps by the flow's timer), the
+rotations into clipper stages 13 and 12 of iteration 1 (+31.9 and +33.3 ps by
+the flow's timer) and iteration 1's carrier sum (+34.4 ps). The stage table
+of the grade is in Pipeline stage timing, section Release 1.2 at 833 ps.

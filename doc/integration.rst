@@ -237,6 +237,91 @@ into a running count. The clip counters reach the
 ``hclk`` side as held data on a new crossing, which the sign-off command
 checks with the settings handshake's synchronizer as its qualifier.
 
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 is a speed grade of release 1.1 for ``clk`` at 1.2 GHz
+(833 ps). Its function, registers, latency of 314 cycles and rate of one
+sample every 8 cycles are 1.1's, and so are its outline, SRAM places, pins
+and pin order, which the sign-off command holds against 1.1's final layout.
+It drops into the same eight slots at the top. Inside, it is laid out again
+from synthesis, so its netlist, clock tree and timing views are its own. The
+figures come from run F7.
+
+At 833 ps the block takes 150 Msps, and the latency is 261.6 ns. The input
+stream must still keep to exactly one sample every 8 cycles of ``clk``
+within a burst. A source that stays at the 140.625 Msps of 1.1's clock would
+present a sample every 8.53 cycles, so samples would fall off the grid, be
+dropped and set ``STATUS.grid_error``.
+
+.. list-table:: Port budgets of the grade, in ps (outside the block / inside)
+   :header-rows: 1
+
+   * - Ports
+     - 1.1 at 889 ps
+     - 1.2 at 833 ps
+   * - ``s_axis_*`` in, ``m_axis_*`` out
+     - 355.6 / 533.4
+     - 355.6 / 477.4
+   * - ``obs_in_*`` in, ``obs_out_*`` out
+     - 444.5 / 444.5
+     - 444.5 / 388.5
+   * - scan and test inputs on ``clk``, in functional mode
+     - 444.5 / 444.5
+     - 416.5 / 416.5
+   * - AHB-Lite, ``hresetn``, ``scan_in[0]`` and ``scan_out[0]``
+     - 2,000 / 2,000
+     - 2,000 / 2,000
+   * - every port in scan shift (10 ns)
+     - 5,000 / 5,000
+     - 5,000 / 5,000
+
+The outside delays of the streams and the observation bus are 1.1's, so the
+top keeps the same budget for its wires to the neighbouring blocks. The
+block's own share of the period shrinks instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - ``clk`` insertion at SS and FF, skew at SS (ps)
+     - 196.3, 125.3, 21.7
+     - 192.6, 123.3, 22.5
+   * - ``hclk`` insertion at SS and FF, skew at SS (ps)
+     - 123.0, 80.0, 8.1
+     - 125.8, 79.6, 5.4
+   * - Port registers' offset from the mean arrival, ``clk`` at SS (ps)
+     - 10.6
+     - 10.6
+   * - Scan chain 0 (``hclk``)
+     - 182 flops
+     - 182 flops
+   * - Scan chains 1 to 7 (``clk``)
+     - 1,426 to 1,427 flops
+     - 1,427 flops in chains 1 to 6, 1,426 in chain 7
+   * - Setup, func, SS, and hold, func, FF (ps)
+     - +31.8, +7.7
+     - +30.6, +11.6
+   * - Setup, shift, SS (ns)
+     - +4.36
+     - +4.44
+   * - Power on the workload, and static drop
+     - 33.0 mW, 1.22%
+     - 35.0 mW, 1.38%
+
+The clock insertion differs from 1.1's by a few ps, so a top that was
+balanced to 1.1 must be timed again with the grade's Liberty views. The
+power feed is 1.1's: the same M9 straps, with the same rule that the parent
+grid reaches each of them at least every 26 um. The register map, the
+programming sequence and the test procedure are 1.1's.
+
+The grade's views have the names of 1.0's and lie in ``build/grade_1200/views``,
+with the GDS in ``build/grade_1200/final/belluno_cfr.gds`` (``make
+grade-handoff``). Their timing models and SDC carry the grade's period and
+budgets.
+
 Hand-off views
 --------------
 
@@ -303,5 +388,11 @@ from them are timed with that view at every corner, with the SRAM's delays
 derated by 10% early and late, so their slack is an estimate. The worst such path, into the coefficient registers, has
 the margin given in :doc:`stage_timing`. The sign-off command says so in its
 slack check. The SRAMs' power comes from the same view, so power and drop are
-estimates too. Nothing else is open. The sign-off command passed every check
-for both releases, and no row is pending.
+estimates too.
+
+The two synchronizers on ``clk`` (the settings request and the reset) have
+no stated resolution time constant or MTBF in any release. At 833 ps their
+first-to-second stage paths keep about 56 ps less resolution time than at
+889 ps (+685.0 ps and +706.8 ps at SS on the grade's first layout, run H1).
+Nothing else is open. The sign-off command passed every check for all three
+releases, and no row is pending.

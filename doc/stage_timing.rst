@@ -421,8 +421,9 @@ gave most stages more margin than 1.0 had at 889 ps: the CORDIC stages keep
 timer is iteration 1's accumulate stage at +26.2 ps, followed by the
 rotations into clipper stages 13 (+31.9 ps) and 12 (+33.3 ps) and the carrier
 sum (+34.4 ps). The stages that held the alignment with hundreds of ps to
-spare at 889 ps keep 102 ps or more. The sign-off command reads +34.4 ps on
-the same layout.
+spare at 889 ps keep 102 ps or more. The sign-off command reads +30.6 ps on
+the same layout, on the accumulate path (run F7 built it again byte for
+byte).
 
 .. list-table:: Worst setup slack into each pipeline stage at SS, in ps, on build/grade_1200/final/belluno_cfr.odb with extracted wires (belluno_cfr.spef) and propagated clocks
    :header-rows: 1

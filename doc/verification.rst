@@ -242,6 +242,32 @@ port shows it. The ECO's own checks (scan shift, four-state reset, SLVT
 share, fanout, floorplan and scan, views) run on its layout with ``make
 eco-checks``.
 
+Release 1.2
+-----------
+
+The speed grade has release 1.1's RTL, model, testbench and vectors, so its
+function is verified as 1.1's, with the clock at 833 ps. The grade's design
+description gives ``clk`` 0.833 ns, and the sign-off command runs all nine
+testbench runs with ``+period_ns=0.833``, on the RTL and on the synthesized
+and final netlists. Every count in the testbench is in cycles, so the
+latency (314 cycles) and the rate (8 cycles a sample) are checked as before.
+The four-state reset check takes the period as well and runs at 0.833 ns
+for the grade (442 cycles).
+
+The sign-off command's coverage and mutant checks on the grade (run H3) gave
+100% of lines and branches, and caught 26 of 30 mutants over all modules and
+18 of 20 in control logic, with the survivors of 1.1. Its rtl check proved
+every output, clock and reset and 10,149 of 10,398 registers' next states,
+and rested 249 of 31,670 compare points, all in the clipper, on 20,000 random
+cycles.
+
+The grade's own checks run with ``make grade-checks``: those of 1.0, and
+``grade-macros``, which compares the SRAM places with 1.1's final layout and
+fails on a copy with one SRAM moved (``grade-macros-bad``). The floorplan
+check takes 1.0's synthesis figures, from which the fixed outline was
+derived. Synthesis of the grade stops unless it took ``clk`` at 833 ps; that
+guard was seen to fail on a synthesis with the block's constraints.
+
 Checks of our own
 -----------------
 
@@ -266,6 +292,11 @@ once on a deliberately bad input in ``tests/cases/``.
        sides, macro orientation, scan chains and routing layers.
    * - ``clock_tree_report``
      - Insertion delay and skew of each clock at SS and FF. A report only.
+   * - ``grade-macros``
+     - The grade's SRAMs stand where 1.1's stand, in place and orientation.
+   * - ``eco-guard-bad``
+     - The release 1.1 ECO stage stops on a start database that ties
+       another set of ``hrdata`` bits low.
 
 The design is closed flat as one level, so there is no timing across a
 hierarchy to check.

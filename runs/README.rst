@@ -4,8 +4,9 @@ Runs
 Every layout run that decided something has a record here. Figures are at SS
 (0.63 V, 100 C) with 5% OCV and 25 ps setup uncertainty, from placement
 parasitics and ideal clocks until a clock tree is built. Cell counts leave out
-taps and fill. Runs E1 to E4 give the flow's own timer on the extracted ECO
-layout, and runs marked SIGNOFF the sign-off command's figures.
+taps and fill. Runs E1 to E4 and H2 give the flow's own timer on the
+extracted layout, and runs marked SIGNOFF the sign-off command's figures,
+as do H1 and H3.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,56 @@ layout, and runs marked SIGNOFF the sign-off command's figures.
      - 0
      - 57,171 and 57,657
      - 8,865 and 8,935
+   * - H1
+     - 29c1c30, on F6's build
+     - grade at 833 ps, SIGNOFF FAIL (exceptions' reasons, no record rows)
+     - +34.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 59,362
+     - 9,088
+   * - H2
+     - d93a2d6, on F6's build
+     - grade with 1.1's outside budgets, final layout (flow's timer)
+     - +26.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 59,909
+     - 10,344 (router)
+   * - H3
+     - 53c2cbd, on F6's build
+     - grade, SIGNOFF PASS with ``--record``
+     - +30.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 59,909
+     - 9,142
+   * - W1
+     - a61223f, on F6's 1.0 database
+     - ECO stage on a bad start database, stopped at its guard as it should
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - F7
+     - e532b18, clean checkout and empty build
+     - releases 1.0, 1.1 and 1.2, SIGNOFF PASS for all three
+     - +31.8, +31.8, +30.6
+     - 0
+     - +9.8, +7.7, +11.6
+     - 0
+     - 0
+     - 57,171, 57,657, 59,909
+     - 8,865, 8,935, 9,142
 
 Records
 -------
@@ -248,3 +299,8 @@ Records
    e4-clip-eco-fast-patch
    e5-clip-eco-signoff
    f6-release-1.1
+   h1-grade-first-layout
+   h2-grade-budgets
+   h3-grade-signoff
+   w1-eco-guard-bad-database
+   f7-release-1.2

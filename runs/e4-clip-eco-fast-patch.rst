@@ -21,7 +21,7 @@ leaves, and the worst hold path is a new scan link into the readable count.
                                    8.33   slack (MET)   (hold, FF)
 
 Every check of our own passed on the layout: the scan shift through all 8
-chains, no unknown output after reset, SLVT 13.4%, 9,987 registers with at
+chains, no unknown output after reset, SLVT 13.3%, 9,987 registers with at
 most 24 loads, the floorplan and scan check (chains at 182 and 1,426 to
 1,427 flops), the views read-back, and the proof of the final netlist against
 the patched synthesis and of that against the patched RTL.

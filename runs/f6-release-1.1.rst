@@ -31,7 +31,8 @@ The checks of our own passed on both layouts (1.0 first)::
 
     SCAN SHIFT PASS  8 chains                                    (both)
     RESET X PASS  439 cycles checked, no output unknown          (both)
-    PASS  SLVT share 13.4 % (limit 35 %)                         (both)
+    PASS  SLVT share 13.4 % (limit 35 %)                         (1.0)
+    PASS  SLVT share 13.3 % (limit 35 %)                         (1.1)
     PASS  9921 registers drive at most 24 loads, worst rst_pipe_q[1]$_DFF_P_ with 24
     PASS  9987 registers drive at most 24 loads, worst rst_pipe_q[1]$_DFF_P_ with 24
     PASS  618 copies of 508 registers paired by cell family, clock and pins, in 1 levels
