@@ -373,11 +373,14 @@ hand for concrete cases. The review added K1 to K10.
        constant or an MTBF. A hold buffer hangs on the first stage of the
        request synchronizer.
      - low
-     - None in this release. The first-to-second stage paths keep +685.0 ps
-       (request) and +706.8 ps (reset) at SS on the grade's first layout
-       (run H1). The MTBF is listed as open, since no resolution time
-       constant of the kit's flops is at hand.
-     - Listed as open in the README
+     - No change to the design. The first-to-second stage paths keep
+       +685.0 ps (request) and +706.8 ps (reset) at SS on the grade's first
+       layout (run H1). Transistor-level runs of the first flops give the
+       request synchronizer tau = 12.2 ps and an MTBF of about 10^11.8
+       years at 833 ps. The reset flop's fit fails its bound, so its MTBF
+       stays open.
+     - ``make sync_mtbf`` (run M1); the reset synchronizer is listed as
+       open in the README
    * - K4
      - The plan says LVT gives the flops and clock buffers, but every clock
        buffer is SLVT (BUFx12 and BUFx8) in both releases, and 284 flops and

@@ -138,8 +138,11 @@ findings, K1 to K10, are in the table of the Design review with their fixes
 and coverage. The one of high severity, K1, changed the constraints: the
 outside budgets of the streams and the observation bus stay at 1.1's figures
 in ps. The others corrected the plan's figures and documents, ran the
-four-state reset check at the grade's period, and recorded the runs. The
-resolution time of the two ``clk`` synchronizers (K3) stays open.
+four-state reset check at the grade's period, and recorded the runs. For the
+two ``clk`` synchronizers (K3), transistor-level runs at SS (run M1) give
+the settings request synchronizer an MTBF of about 10^11.8 years at 833 ps
+against 10^13.8 years at 889 ps. The reset synchronizer's figure stays open,
+since its fit failed.
 
 How the grade is built
 ----------------------

@@ -390,9 +390,14 @@ the margin given in :doc:`stage_timing`. The sign-off command says so in its
 slack check. The SRAMs' power comes from the same view, so power and drop are
 estimates too.
 
-The two synchronizers on ``clk`` (the settings request and the reset) have
-no stated resolution time constant or MTBF in any release. At 833 ps their
-first-to-second stage paths keep about 56 ps less resolution time than at
-889 ps (+685.0 ps and +706.8 ps at SS on the grade's first layout, run H1).
+At 833 ps the two synchronizers on ``clk`` (the settings request and the
+reset) keep about 56 ps less resolution time than at 889 ps (+685.0 ps and
++706.8 ps at SS on the grade's first layout, run H1). Transistor-level runs
+of their first flops at SS (run M1) give the request synchronizer a time
+constant of 12.2 ps and an MTBF of about 10^11.8 years at 833 ps, for a
+request that changes at most once every 8 ``hclk`` cycles. That figure is an
+estimate from the cell netlists without wire resistance. The reset flop's
+fit did not meet its quality bound, so no MTBF is stated for the reset
+synchronizer.
 Nothing else is open. The sign-off command passed every check for all three
 releases, and no row is pending.

@@ -272,6 +272,17 @@ as do H1 and H3.
      - 0
      - 57,171, 57,657, 59,909
      - 8,865, 8,935, 9,142
+   * - M1
+     - transistor-level runs of the synchronizer flops at SS
+     - request synchronizer tau 12.2 ps, MTBF about 10^11.8 years at
+       833 ps; reset flop fit failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -304,3 +315,4 @@ Records
    h3-grade-signoff
    w1-eco-guard-bad-database
    f7-release-1.2
+   m1-synchronizer-mtbf

@@ -123,3 +123,10 @@ near_critical: scripts/near_critical.tcl
 	mkdir -p $(dir $(NEAR_REPORT))
 	$(STAGE_ENV) NEAR_DB=$(NEAR_DB) NEAR_SPEF=$(NEAR_SPEF) NEAR_PS=$(NEAR_PS) NEAR_REPORT=$(NEAR_REPORT) \
 		$(PNR) scripts/near_critical.tcl 2>&1 | tee $(dir $(NEAR_REPORT))/near_critical.log
+
+# Metastability of the two clk synchronizers at SS, from transistor-level runs
+# of their first flops. An estimate: the request flop's fit gives its MTBF,
+# and the reset flop's fit still fails the script's own bound.
+.PHONY: sync_mtbf
+sync_mtbf: scripts/sync_mtbf.py
+	$(PYTHON) scripts/sync_mtbf.py $(BUILD)/mtbf --jobs $(THREADS)
