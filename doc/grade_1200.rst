@@ -69,7 +69,8 @@ drivers and loads are the block's. The latency is 314 cycles, 261.6 ns at
 Where the clock is set, and the SLVT plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage table of release 1.0 (Pipeline stage timing) shows which stages
+The stage tables of releases 1.0 and 1.1 (Pipeline stage timing, runs F5
+and F6) show which stages
 set the clock: the CORDIC vectoring and rotation stages of both clippers
 (+28.2 to +58.1 ps at 889 ps), the gain products (+32.4), the accumulate
 stage (+27.2 in 1.1), the MAC sum (+46.8), the pre-add (+50.0) and the
@@ -83,8 +84,8 @@ path against the grade's period with LVT and SLVT cells mixed, and each
 repair stage resizes and swaps flavours against it. The flops are mostly LVT,
 while the clock tree is built of SLVT buffers in every release and a few
 hundred flops and clock gates are SLVT where timing asked for it; the share
-check counts them all. On 1.0's routed layout
-(``make near_critical``), 3,995 of 56,958 cells lie on paths with less than
+check counts them all. On 1.0's routed layout of run F6
+(``make near_critical`` as of 29c1c30), 3,995 of 56,958 cells lie on paths with less than
 56 ps of slack at 889 ps, and 2,607 of them are SLVT already; 10,481 lie
 below 100 ps. Even if every cell below 100 ps became SLVT, the share would
 rise by about 9 points from 13.4%, well inside the limit of 35% of cells
@@ -102,13 +103,13 @@ Hold, power and drop
 Hold is timed at FF and does not depend on the period. More SLVT cells make
 short paths shorter, so hold repair (margins 15 ps at the tree, 15 ps after
 routing, 10 ps in the repair stage, as in 1.0) may add buffers on paths
-between near neighbours. Release 1.1 keeps +7.7 ps of hold, and the grade is
+between near neighbours. Release 1.1 keeps +7.7 ps of hold (run F6), and the grade is
 held to the same limit (no negative hold at FF in either mode). Paths into
 the SRAMs' data pins are timed with their typical-only view, so their hold
 slack is an estimate, and the results give the worst path through cells
 alone beside it (review case K7).
 
-Release 1.1 takes 33.0 mW on the workload: 26.1 mW internal, 6.2 mW
+Release 1.1 takes 33.0 mW on the workload (run F6): 26.1 mW internal, 6.2 mW
 switching, 0.67 mW leakage, with 3.2 mW in the clock network and 15.7 mW in
 the four SRAMs. If all but leakage scaled with the clock, the grade would
 take (33.0 - 0.67) x 889 / 833 + 0.67 = 35.2 mW. That is an upper estimate,

@@ -400,4 +400,4 @@ estimate from the cell netlists without wire resistance. The reset flop's
 fit did not meet its quality bound, so no MTBF is stated for the reset
 synchronizer.
 Nothing else is open. The sign-off command passed every check for all three
-releases, and no row is pending.
+releases, and none of its checks is pending.

@@ -301,7 +301,7 @@ once on a deliberately bad input in ``tests/cases/``.
      - Resolution time constant and MTBF of the two ``clk`` synchronizers'
        first flops at SS, from transistor-level runs. It fails when a run or
        a fit fails, and it does so today on the reset flop's fit (a listed
-       miss, run M1).
+       miss in ``tb/pending``, run M1).
 
 The design is closed flat as one level, so there is no timing across a
 hierarchy to check.

@@ -274,8 +274,8 @@ as do H1 and H3.
      - 8,865, 8,935, 9,142
    * - M1
      - transistor-level runs of the synchronizer flops at SS
-     - request synchronizer tau 12.2 ps, MTBF about 10^11.8 years at
-       833 ps; reset flop fit failed
+     - 05d68ea: request synchronizer tau 12.2 ps, MTBF about 10^11.8
+       years at 833 ps; reset flop fit failed (a listed miss)
      - 
      - 
      - 

@@ -8,7 +8,12 @@ flop of each synchronizer at transistor level in ngspice, from the kit's LVT
 cell netlists and its SS model card (0.63 V, 100 C, as the SS Liberty files
 name), sweeps the data (or the reset's release) against the clock edge down
 to 1e-19 s from the critical offset, and fits the clock-to-output delay to
-``a - tau ln(delta)``. It took 132 s.
+``a - tau ln(delta)``. It took 132 s. The first call of the make target
+failed at once, because the decks named the cell netlists by a path relative
+to the work folder while ngspice ran inside it ("Could not find include file
+build/mtbf/SDFHx1_ASAP7_75t_L.sp"). The script now makes the folder's path
+absolute, and the run below is the second call. Earlier development runs of
+the script outside the repository are not recorded.
 
 .. code-block:: text
 
@@ -30,7 +35,11 @@ The reset synchronizer's fit fails the script's bound (r2 0.87 against
 0.995): below about 1e-16 s from the critical release, the delay stops
 rising at 87.7 ps above nominal. Whether that is the flop's recovery
 behaviour or a numerical effect is not known, so no MTBF is given for it,
-and the target ends with the failure above, which stays in as a listed miss.
+and the target ends with the failure above, which stays in as a listed miss
+with a row of our own in ``tb/pending``. With that row in place, a whole sign-off run
+of the grade on the layout of run F7 (the same build, ``-j 8``) still gave
+SIGNOFF PASS with 30 checks, record included, so the sign-off command leaves
+the project's own row alone.
 
 What the estimate leaves out: the cells' wire resistors are shorted (their
 capacitors are kept), which moved the request flop's nominal delay by
