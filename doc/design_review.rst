@@ -377,10 +377,11 @@ hand for concrete cases. The review added K1 to K10.
        +685.0 ps (request) and +706.8 ps (reset) at SS on the grade's first
        layout (run H1). Transistor-level runs of the first flops give the
        request synchronizer tau = 12.2 ps and an MTBF of about 10^11.8
-       years at 833 ps. The reset flop's fit fails its bound, so its MTBF
-       stays open.
-     - ``make sync_mtbf`` (run M1); the reset synchronizer is listed as
-       open in the README
+       years at 833 ps. The reset flop is timed at the node that drives its
+       output, since its output crosses half-way while the master latch is
+       still undecided: tau = 14.3 ps and about 10^16.0 years at 833 ps,
+       for one release a second.
+     - ``make sync_mtbf`` (runs M1 and M2)
    * - K4
      - The plan says LVT gives the flops and clock buffers, but every clock
        buffer is SLVT (BUFx12 and BUFx8) in both releases, and 284 flops and

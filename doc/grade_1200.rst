@@ -142,8 +142,8 @@ in ps. The others corrected the plan's figures and documents, ran the
 four-state reset check at the grade's period, and recorded the runs. For the
 two ``clk`` synchronizers (K3), transistor-level runs at SS (run M1) give
 the settings request synchronizer an MTBF of about 10^11.8 years at 833 ps
-against 10^13.8 years at 889 ps. The reset synchronizer's figure stays open,
-since its fit failed.
+against 10^13.8 years at 889 ps. The reset synchronizer, timed at the node
+that drives its output (run M2), has about 10^16.0 years at 833 ps.
 
 How the grade is built
 ----------------------

@@ -395,9 +395,10 @@ reset) keep about 56 ps less resolution time than at 889 ps (+685.0 ps and
 +706.8 ps at SS on the grade's first layout, run H1). Transistor-level runs
 of their first flops at SS (run M1) give the request synchronizer a time
 constant of 12.2 ps and an MTBF of about 10^11.8 years at 833 ps, for a
-request that changes at most once every 8 ``hclk`` cycles. That figure is an
-estimate from the cell netlists without wire resistance. The reset flop's
-fit did not meet its quality bound, so no MTBF is stated for the reset
-synchronizer.
+request that changes at most once every 8 ``hclk`` cycles. The reset
+synchronizer's first flop gives a time constant of 14.3 ps and an MTBF of
+about 10^16.0 years at 833 ps, for at most one release of ``rst_n`` a
+second (run M2). Both figures are estimates from the cell netlists without
+wire resistance.
 Nothing else is open. The sign-off command passed every check for all three
 releases, and none of its checks is pending.

@@ -300,8 +300,8 @@ once on a deliberately bad input in ``tests/cases/``.
    * - ``sync_mtbf``
      - Resolution time constant and MTBF of the two ``clk`` synchronizers'
        first flops at SS, from transistor-level runs. It fails when a run or
-       a fit fails, and it does so today on the reset flop's fit (a listed
-       miss in ``tb/pending``, run M1).
+       a fit fails, or when the fit's slope bends by more than 25% over its
+       window (runs M1 and M2).
 
 The design is closed flat as one level, so there is no timing across a
 hierarchy to check.

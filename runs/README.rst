@@ -283,6 +283,17 @@ as do H1 and H3.
      - 
      - 
      - 
+   * - M2
+     - the reset synchronizer's flop timed at the node that drives its output
+     - reset synchronizer tau 14.3 ps, MTBF about 10^16.0 years at 833 ps;
+       ``make sync_mtbf`` passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -316,3 +327,4 @@ Records
    w1-eco-guard-bad-database
    f7-release-1.2
    m1-synchronizer-mtbf
+   m2-reset-synchronizer-fit

@@ -31,7 +31,9 @@ SYNCHRONIZERS = [
         "cell": "SDFHx1_ASAP7_75t_L",
         "transitions": ["data_rise", "data_fall"],
         "f_data": 31.25e6,
+        "rate": "the request toggles at most once every 8 hclk cycles",
         "slack": {833: 685.0e-12, 889: 741.0e-12},
+        "probe": None,
     },
     {
         "name": "reset",
@@ -39,7 +41,14 @@ SYNCHRONIZERS = [
         "cell": "DFFASRHQNx1_ASAP7_75t_L",
         "transitions": ["reset_release"],
         "f_data": 1.0,
+        "rate": "one release of rst_n a second at most, a generous bound since the "
+                "specification gives no rate",
         "slack": {833: 706.8e-12, 889: 762.8e-12},
+        # This flop's master output hangs at about 0.35 V while the slave is open, and the
+        # output inverter takes QN through 50% before the master decides (about 174 ps past the
+        # edge). We time the slave node that drives QN to 90% instead, which it reaches
+        # only once the master has resolved.
+        "probe": ("N_M15_g", 0.9),
     },
 ]
 
@@ -47,6 +56,7 @@ SYNCHRONIZERS = [
 FIT_MIN_POINTS = 6
 FIT_MIN_R2 = 0.995
 FIT_DELTA_MAX = 1e-13
+FIT_MAX_BEND = 0.25
 
 
 class Failure(Exception):
@@ -161,6 +171,19 @@ def extract_cell(netlist, cell):
     return "\n".join(lines) + "\n", resistors
 
 
+def drives_output(cell_text, cell, node, output="QN"):
+    top = cell_text[cell_text.index(".subckt %s " % cell):]
+    lines = [line.split() for line in top[:top.index(".ends")].splitlines()]
+    drains = set()
+    for fields in lines:
+        if len(fields) > 4 and fields[0][0] == "N" and fields[2] == node:
+            drains.update((fields[1], fields[3]))
+    for fields in lines:
+        if fields and fields[0][0] in "xX" and output in fields[1:-1] and drains & set(fields[1:-1]):
+            return True
+    return output in drains
+
+
 def ramp(start_value, end_value, center):
     begin = center - RAMP / 2
     return "pwl(0 %s %.15e %s %.15e %s)" % (start_value, begin, start_value,
@@ -168,7 +191,7 @@ def ramp(start_value, end_value, center):
 
 
 def write_deck(path, model_card, cell_file, cell, transition, offset, vdd, temperature,
-               reltol, clock_stuck=False):
+               reltol, probe=None, clock_stuck=False):
     high = "%.4f" % vdd
     half = vdd / 2
 
@@ -209,8 +232,15 @@ def write_deck(path, model_card, cell_file, cell, transition, offset, vdd, tempe
         ".measure tran tq when v(qn)=%.4f %s=1 td=%.6e" % (half, direction, CLOCK_EDGE - 100e-12),
         ".measure tran qpre find v(qn) at=%.6e" % (CLOCK_EDGE - 80e-12),
         ".measure tran qend find v(qn) at=%.6e" % SIM_END,
-        ".end",
     ]
+    if probe:
+        node, level = probe
+        deck += [
+            ".measure tran tp when v(xdut.%s)=%.4f rise=1 td=%.6e" % (node, level * vdd,
+                                                                  CLOCK_EDGE - 100e-12),
+            ".measure tran pend find v(xdut.%s) at=%.6e" % (node, SIM_END),
+        ]
+    deck.append(".end")
     with open(path, "w") as handle:
         handle.write("\n".join(deck) + "\n")
     return direction
@@ -233,7 +263,8 @@ class Simulator:
         deck = os.path.join(self.work, tag + ".cir")
         direction = write_deck(deck, self.model_card, self.cell_files[sync["name"]],
                                sync["cell"], transition, offset, self.vdd, self.temperature,
-                               self.args.reltol, clock_stuck=self.args.clock_stuck)
+                               self.args.reltol, probe=sync["probe"],
+                               clock_stuck=self.args.clock_stuck)
         log = deck[:-4] + ".log"
         try:
             done = subprocess.run([self.args.ngspice, "-b", os.path.basename(deck)],
@@ -252,10 +283,10 @@ class Simulator:
                                                         errors[0] if errors else ""))
 
         values = {}
-        for name in ("tclk", "tq", "qpre", "qend"):
+        for name in ("tclk", "tq", "qpre", "qend", "tp", "pend"):
             match = re.search(r"^%s\s*=\s*([-0-9.eE+]+)" % name, output, re.M)
             values[name] = float(match.group(1)) if match else None
-        for name in ("tclk", "qpre", "qend"):
+        for name in ("tclk", "qpre", "qend") + (("pend",) if sync["probe"] else ()):
             if values[name] is None:
                 fail("measurement %s missing in %s" % (name, log))
 
@@ -271,13 +302,20 @@ class Simulator:
             settled_new = values["qend"] > 0.9 * self.vdd
             settled_old = values["qend"] < 0.1 * self.vdd
 
-        if settled_new and values["tq"] is not None:
+        finish = values["tq"]
+        if sync["probe"]:
+            # QN alone can look settled low while the master is still undecided
+            finish = values["tp"]
+            settled_new = settled_new and values["pend"] > 0.9 * self.vdd
+            settled_old = settled_old and values["pend"] < 0.1 * self.vdd
+
+        if settled_new and finish is not None:
             state = "captured"
         elif settled_old:
             state = "missed"
         else:
             state = "unresolved"
-        delay = values["tq"] - values["tclk"] if values["tq"] is not None and state == "captured" else None
+        delay = finish - values["tclk"] if finish is not None and state == "captured" else None
         return {"offset": offset, "state": state, "tcq": delay}
 
 
@@ -337,8 +375,21 @@ def characterize(sim, sync, transition, pool):
         fit["error"] = "non-positive tau %.3g s" % tau
         return fit
     fit["t0"] = 2.0 * math.exp((intercept - nominal) / tau)
+
+    # slope of the deep half against the shallow half, to catch a delay that levels off
+    half = len(chosen) // 2
+    deep = -np.polyfit(logs[:half + 1], delays[:half + 1], 1)[0]
+    shallow = -np.polyfit(logs[half:], delays[half:], 1)[0]
+    fit["bend"] = deep / shallow if shallow > 0 else 0.0
+
+    errors = []
     if r2 < FIT_MIN_R2:
-        fit["error"] = "r2 %.4f below %.3f" % (r2, FIT_MIN_R2)
+        errors.append("r2 %.4f below %.3f" % (r2, FIT_MIN_R2))
+    if abs(fit["bend"] - 1.0) > FIT_MAX_BEND:
+        errors.append("tau %.2f ps in the deep half of the window against %.2f ps in the shallow "
+                      "half, more than %.0f%% apart" % (deep * 1e12, shallow * 1e12, FIT_MAX_BEND * 100))
+    if errors:
+        fit["error"] = ", ".join(errors)
     return fit
 
 
@@ -362,6 +413,8 @@ def main():
     parser.add_argument("--sim-timeout", type=int, default=300)
     parser.add_argument("--request-cell", default=SYNCHRONIZERS[0]["cell"])
     parser.add_argument("--reset-cell", default=SYNCHRONIZERS[1]["cell"])
+    parser.add_argument("--reset-probe", choices=("slave", "qn"), default="slave",
+                        help="time the reset flop at its slave node (90%%) or at QN (50%%, as run M1)")
     parser.add_argument("--clock-stuck", action="store_true",
                         help="hold the clock low, to see the checks fail")
     args = parser.parse_args()
@@ -395,6 +448,10 @@ def main():
         for sync in SYNCHRONIZERS:
             sync["cell"] = getattr(args, sync["option"])
             text, resistors = extract_cell(netlist, sync["cell"])
+            if sync["name"] == "reset" and args.reset_probe == "qn":
+                sync["probe"] = None
+            if sync["probe"] and not drives_output(text, sync["cell"], sync["probe"][0]):
+                fail("probe node %s of cell %s does not drive QN" % (sync["probe"][0], sync["cell"]))
             cell_files[sync["name"]] = os.path.join(args.work, sync["cell"] + ".sp")
             with open(cell_files[sync["name"]], "w") as handle:
                 handle.write(text)
@@ -418,14 +475,18 @@ def main():
                         p["state"], "%.6e" % p["tcq"] if p["tcq"] is not None else "-"))
 
         print()
-        print("%-24s %-14s %9s %9s %9s %8s %6s %9s %10s" % (
-            "cell", "transition", "tcq_ps", "dt0_ps", "tau_ps", "T0_fs", "r2", "points", "extra_ps"))
+        print("%-24s %-14s %-12s %9s %9s %9s %8s %6s %6s %9s %10s" % (
+            "cell", "transition", "timed_at", "tcq_ps", "dt0_ps", "tau_ps", "T0_fs", "r2", "bend",
+            "points", "extra_ps"))
         bad = []
         for fit in fits:
+            probe = fit["sync"]["probe"]
+            timed_at = "%s %.0f%%" % (probe[0], probe[1] * 100) if probe else "QN 50%"
             if "tau" in fit and fit["tau"] > 0:
-                print("%-24s %-14s %9.2f %9.3f %9.3f %8.3f %6.4f %9d %10.1f" % (
-                    fit["sync"]["cell"], fit["transition"], fit["nominal"] * 1e12, fit["critical"] * 1e12,
-                    fit["tau"] * 1e12, fit["t0"] * 1e15, fit["r2"], len(fit["used"]), fit["extra_max"] * 1e12))
+                print("%-24s %-14s %-12s %9.2f %9.3f %9.3f %8.3f %6.4f %6.3f %9d %10.1f" % (
+                    fit["sync"]["cell"], fit["transition"], timed_at, fit["nominal"] * 1e12,
+                    fit["critical"] * 1e12, fit["tau"] * 1e12, fit["t0"] * 1e15, fit["r2"], fit["bend"],
+                    len(fit["used"]), fit["extra_max"] * 1e12))
             if "error" in fit:
                 bad.append("%s %s: poor fit, %s" % (fit["sync"]["cell"], fit["transition"], fit["error"]))
 
@@ -445,6 +506,9 @@ def main():
                              period, t_r * 1e12, f_clk, sync["f_data"], log10_years))
                 print("%-18s %-14s %7d %8.1f %10.4g %12.1f" % (sync["name"], fit["transition"], period,
                                                                t_r * 1e12, sync["f_data"], log10_years))
+
+        for sync in SYNCHRONIZERS:
+            print("%s: f_data %.4g Hz, %s" % (sync["name"], sync["f_data"], sync["rate"]))
 
         with open(os.path.join(args.work, "sync_mtbf.tsv"), "w") as handle:
             handle.write("synchronizer\tcell\ttransition\ttau_ps\tt0_fs\tr2\tfit_points\ttcq_nom_ps\t"
