@@ -447,3 +447,107 @@ eco-guard-bad`` now moves ``hrdata[17]`` onto the tie net of ``hrdata[16]``
 in a copy of 1.0's final database and runs the ECO stage on it, which stops
 with "1.0 ties hrdata bits 16 17 19 20 21 23 26 27 28 29 31 low, and the
 patch was synthesized for another set" (run W1).
+
+The spare-cell plan of release 1.3 (:doc:`spare_cells`) was reviewed against
+the requirements and the specification by a reviewer who had no part in it
+and who did not see the layout. The review added S1 to S11. It found no
+shared tie that blocks a spare's reuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - A spare flop with its clock tied low is an unclocked register in
+       static timing (``check_setup`` warns on one SDFHx1 in a test), so
+       the sign-off ``constrained`` check would fail on 168 spare flops.
+     - high as reported
+     - Not adopted. The sign-off command reads the tie cell's output as a
+       constant, and its ``constrained`` and ``clocks`` checks pass on the
+       spared layout with every spare flop and clock gate tied low.
+     - Sign-off ``constrained`` and ``clocks`` on 1.3 (runs T2 and T3)
+   * - S2
+     - An anchor pushed off an SRAM to one side of its keep-out leaves the
+       other side far from a full cluster: with an SRAM assumed at
+       x = 17 um, a free point beside it is 14.8 um from the nearest anchor
+       and about 17.8 um from the far kinds of its cluster.
+     - high as reported
+     - Not adopted as a change of the grid. The spare report measures the
+       reach from every placed cell to the farthest kind of its best full
+       cluster, on 1.1's real SRAM places. The worst cell lies just east of
+       the north-east corner of ``u_iter1.u_bank1``'s SRAM at 14.88 um,
+       within 15 um by 0.12 um, which the README lists as a thin margin.
+     - ``make spare-report`` (runs T1 and T3)
+   * - S3
+     - Anchors pushed to an SRAM's east keep-out edge put spares beside
+       its pin edge, where its 210 pins leave on M4, and may crowd them.
+     - medium
+     - Not adopted. The keep-out is 2.5 um, the tie nets routed at their
+       first try with no violation, and no wire of 1.1 was moved, so no
+       SRAM pin net was rerouted.
+     - Sign-off ``goals`` (nets rerouted) and ``frozen`` on 1.3 (run T3)
+   * - S4
+     - The plan gives 1.3 no sign-off configuration of its own. ``logic``
+       admits no added cells, and ``placement`` counts removed fill.
+     - medium
+     - ``signoff/belluno_cfr_spare.toml`` keeps ports, pins, pin order,
+       outline, placement, clock trees, netlist and logic, excepts
+       ``spare_*`` with its reason, and bounds cells moved and removed at 0
+       and cells added at 1,149. Fill is not a start cell there.
+     - Sign-off ``frozen`` and ``goals`` on 1.3 (run T3)
+   * - S5
+     - The specification says that only the reset synchronizer's flops are
+       off the chains, and the plan let a reused spare flop stay off too.
+     - medium
+     - The specification now names the unused spare flops as the other
+       exception, and a spare flop that a fix uses must join the chain of
+       its clock. The floorplan and scan check leaves only the spare flops
+       (by name) off the chains.
+     - ``make spare-checks`` (floorplan and scan check), spare report
+   * - S6
+     - Taking a select a cycle later on registers behind a clock gate needs
+       a new gated branch, and the mix had no clock gate.
+     - medium
+     - Every cluster holds an ICGx1 in place of its second inverter, with
+       clock, enable and scan enable tied low.
+     - Spare report (every cluster full)
+   * - S7
+     - A sum or carry fix in the clipper, whose paths keep about 30 ps,
+       loses about 28 ps at SS through an LVT XOR2 15 um away, and a
+       metal-only fix cannot change the flavour.
+     - medium
+     - XOR2, AOI21 and OAI21 spares are SLVT (243 cells, SLVT share 13.4%).
+       No trial fix was timed.
+     - SLVT share check on 1.3
+   * - S8
+     - The plan's leakage figure of about 2% is the share of cells, not of
+       leakage.
+     - low
+     - The plan gives the sign-off power check's figures for 1.1 and 1.3.
+     - Sign-off ``power`` on 1.3 (run T3)
+   * - S9
+     - The grid as stated has 52 to 64 anchors in the core, not 81, and
+       leaves a core corner 20.6 um from an anchor, unless points outside
+       the core are pulled onto its edge, which the plan did not say.
+     - low
+     - The plan states the edge rule, and the reach is measured over every
+       placed cell.
+     - Spare report
+   * - S10
+     - The control clusters hold 19 cells, so they spread more, and the
+       grid does not thicken there, as the plan said.
+     - low
+     - The plan says that the clusters there hold more cells at the same
+       pitch. The reach is measured with their real spread.
+     - Spare report
+   * - S11
+     - The plan named two reset synchronizers (there is one) and called the
+       spares the smallest drive (x1, with smaller xp33 cells in the kit).
+     - low
+     - Corrected.
+     - The plan

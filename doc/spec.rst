@@ -449,7 +449,9 @@ and the chains are stitched by location after the first global placement. Chain
 0 holds the ``hclk`` domain and chains 1 to 7 the ``clk`` domain. The scan ports
 stand in the RTL from the start with ``scan_out`` tied low. ASAP7 scan flops
 have no asynchronous reset, so the datapath uses synchronous resets and only
-the reset synchronizer's flops stay off the chains.
+the reset synchronizer's flops stay off the chains. From release 1.3 on, the
+unused spare flops, whose clock and scan pins are tied low, are off the
+chains too. A spare flop that a fix puts to use joins the chain of its clock.
 
 The slot phase, the accumulator clear, the registered SRAM data and the pre-add
 outputs each reach every MAC of both carriers. The RTL keeps one copy of each,
