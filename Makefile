@@ -62,9 +62,13 @@ include eco/eco.mk
 # Release 1.2, the 1.2 GHz speed grade
 include flow/grade_1200.mk
 
+# Release 1.3, spare cells on release 1.1
+include spare/spare.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
+include tools/spare.mk
 
 # Checks of our own
 include scripts/checks.mk
@@ -75,7 +79,8 @@ handoff: gds views final_image
 
 # Sign-off from a clean checkout: the whole layout, the sign-off command, then
 # the checks of our own on the final layout, for release 1.0, then for the
-# release 1.1 ECO on its database, then for the release 1.2 speed grade
+# release 1.1 ECO on its database, then for the release 1.2 speed grade, then
+# for release 1.3, the spare cells on 1.1's layout
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -88,3 +93,4 @@ signoff: handoff
 	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) spare-signoff

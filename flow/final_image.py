@@ -15,6 +15,7 @@ BLOCKS = [
     ("observation pipe", r"u_obs_pipe\..*", 0x2ECC71, 1004),
     ("control and ports", r"u_(ahb_regs|settings_cdc|stream_in|reset_sync)\..*", 0xA569BD, 1005),
     ("release 1.1 ECO", r"u_clip_count\..*|eco_.*|rst_pipe_q.*_clone7[67]", 0x111111, 1006),
+    ("release 1.3 spare cells", r"spare_c\d+_.*", 0x00E5FF, 1007),
 ]
 
 
@@ -84,7 +85,7 @@ def net_members(def_path):
                 members = None
 
 
-def spread_labels(labels, def_path, rounds=6, fixed=(0, 5)):
+def spread_labels(labels, def_path, rounds=6, fixed=(0, 5, 6)):
     """Unnamed logic takes the block that most of its neighbours belong to."""
     neighbours = {}
     for members in net_members(def_path):

@@ -73,11 +73,12 @@ $(PLACE_DIR)/layout.png: $(PLACE_DEF) $(FLOW_DIR)/layout_image.tcl
 FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
 FLOORPLAN_CHECK_CHAINS ?= $(CHAINS)
 FLOORPLAN_CHECK_AREA ?= $(SYNTH_DIR)/area.json
+FLOORPLAN_CHECK_SPARES ?=
 
 check_floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_CHAINS)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --chains $(FLOORPLAN_CHECK_CHAINS) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --area $(FLOORPLAN_CHECK_AREA) \
-		--flow $(FLOW_DIR)
+		--flow $(FLOW_DIR) $(if $(FLOORPLAN_CHECK_SPARES),--spares '$(FLOORPLAN_CHECK_SPARES)')
 
 # The check must fail on a layout with known faults
 BAD_CASE := tests/cases/check_floorplan_bad

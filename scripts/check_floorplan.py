@@ -270,12 +270,18 @@ def read_chains(path):
             for chain, members in chains.items()}
 
 
-def check_scan(report, design, chains):
+def check_scan(report, design, chains, spares=None):
     components = design["components"]
     index = pin_net_index(design)
     report.check(sorted(chains) == list(range(8)), f"chains {sorted(chains)} (0 to 7)")
 
     scan_flops = {name for name, value in components.items() if value[0] and SCAN_FLOP.match(value[0])}
+    # Spare flops stay off the chains with their scan pins tied until a fix
+    # uses them, and the spare report checks them.
+    if spares:
+        spare_flops = {name for name in scan_flops if re.fullmatch(spares, name)}
+        report.check(bool(spare_flops), f"{len(spare_flops)} spare scan flops left to the spare report")
+        scan_flops -= spare_flops
     plain = [name for name, value in components.items()
              if value[0] and PLAIN_FLOP.match(value[0]) and "u_reset_sync" not in name]
     report.check(not plain, f"{len(plain)} plain flops outside the reset synchronizer {plain[:3]}")
@@ -338,6 +344,7 @@ def main():
                         help="synthesis figures, with the cell area counted with scan flops")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--limits", default="signoff/belluno_cfr.limits.toml")
+    parser.add_argument("--spares", help="pattern of the names of spare flops, which no chain holds")
     args = parser.parse_args()
 
     report = Report()
@@ -351,7 +358,7 @@ def main():
     check_utilization(report, design, sizes, core)
     check_macros(report, design, sizes, grid, core)
     check_pins(report, design, core, top_layer)
-    check_scan(report, design, read_chains(args.chains))
+    check_scan(report, design, read_chains(args.chains), args.spares)
 
     print(f"{report.failures} failed" if report.failures else "all passed")
     sys.exit(1 if report.failures else 0)

@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+"""Spare-cell report and check on a layout's DEF."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+
+SPARE = re.compile(r"spare_c(\d+)_([a-z0-9]+)_(\d+)")
+TIE = re.compile(r"spare_c(\d+)_tie")
+LEFT_OUT = ("FILLER", "TAPCELL", "fakeregfile")
+SWAPPED = {"E", "W", "FE", "FW"}
+UPRIGHT = {"N", "S", "FN", "FS"}
+SCAN_ENABLE_PORT = "scan_en"
+LISTED_OUT_OF_REACH = 10
+REPORTED_OUT_OF_REACH = 200
+CHUNK = 4096
+
+
+class InputError(Exception):
+    pass
+
+
+class Faults:
+    def __init__(self):
+        self.lines = []
+
+    def add(self, text):
+        self.lines.append(text)
+        print(f"FAIL  {text}")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Inputs
+
+def read_text(path, what):
+    try:
+        return Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read the {what} {path}: {error}")
+
+
+def read_lefs(paths):
+    sizes, pins = {}, {}
+    for path in paths:
+        macro = pin = None
+        found = 0
+        for line in read_text(path, "LEF").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) >= 2:
+                macro, pin = words[1], None
+                pins[macro] = {}
+                found += 1
+            elif macro is None:
+                continue
+            elif words[0] == "SIZE" and pin is None and len(words) >= 4:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) >= 2:
+                pin = words[1]
+                pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+            elif pin and words[0] == "DIRECTION" and len(words) >= 2:
+                pins[macro][pin]["direction"] = words[1].rstrip(";")
+            elif pin and words[0] == "USE" and len(words) >= 2:
+                pins[macro][pin]["use"] = words[1].rstrip(";")
+            elif words[0] == "END" and len(words) >= 2:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = pin = None
+        if not found:
+            raise InputError(f"no MACRO in the LEF {path}")
+    return sizes, pins
+
+
+def read_kinds(path):
+    kinds = []
+    for number, line in enumerate(read_text(path, "kinds table").splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
+            raise InputError(f"kinds table {path} line {number} is not kind, cell, count, extra: {line!r}")
+        kinds.append((fields[0], fields[1], int(fields[2]), int(fields[3])))
+    if not kinds:
+        raise InputError(f"kinds table {path} has no kinds")
+    return kinds
+
+
+def read_chains(path):
+    lines = read_text(path, "chain table").splitlines()
+    if not lines or lines[0].split("\t") != ["chain", "position", "flop", "clock"]:
+        raise InputError(f"chain table {path} lacks the header chain, position, flop, clock")
+    flops = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise InputError(f"chain table {path} line {number} is not chain, position, flop, clock: {line!r}")
+        flops.add(unescape(fields[2]))
+    if not flops:
+        raise InputError(f"chain table {path} has no flops")
+    return flops
+
+
+def section(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\s*$", text, re.M | re.S)
+    if not match:
+        raise InputError(f"DEF has no {name} section")
+    statements = [entry.strip() for entry in match.group(2).split(";")]
+    statements = [entry for entry in statements if entry]
+    if len(statements) != int(match.group(1)):
+        raise InputError(f"DEF {name} declares {match.group(1)} entries, {len(statements)} found")
+    return statements
+
+
+def parse_component(entry):
+    words = entry.split()
+    if len(words) < 3 or words[0] != "-":
+        return None
+    name, cell, place = words[1], words[2], None
+    position = 3
+    while position < len(words):
+        if words[position] != "+" or position + 1 >= len(words):
+            return None
+        keyword = words[position + 1]
+        if keyword in ("PLACED", "FIXED", "COVER"):
+            fields = words[position + 2:position + 7]
+            if len(fields) != 5 or fields[0] != "(" or fields[3] != ")":
+                return None
+            try:
+                place = (int(fields[1]), int(fields[2]), fields[4])
+            except ValueError:
+                return None
+            position += 7
+        elif keyword in ("SOURCE", "WEIGHT"):
+            position += 3
+        elif keyword == "UNPLACED":
+            position += 2
+        else:
+            return None
+    return name, cell, place
+
+
+CONNECTIONS = re.compile(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+(?:\s+\+\s+SYNTHESIZED)?\s*\))*)\s*(.*)", re.S)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)")
+NET_USE = re.compile(r"\+\s+USE\s+(\w+)")
+
+
+def parse_net(entry):
+    match = CONNECTIONS.fullmatch(entry)
+    if not match or (match.group(3) and not match.group(3).startswith("+")):
+        return None
+    use = NET_USE.search(match.group(3))
+    return match.group(1), CONNECTION.findall(match.group(2)), use.group(1) if use else "SIGNAL"
+
+
+def read_def(path):
+    text = read_text(path, "DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise InputError("DEF has no UNITS DISTANCE MICRONS line")
+    scale = 1.0 / int(units.group(1))
+
+    components = {}
+    for entry in section(text, "COMPONENTS"):
+        parsed = parse_component(entry)
+        if parsed is None:
+            raise InputError(f"unparsed component: {entry.splitlines()[0][:120]}")
+        name, cell, place = parsed
+        components[name] = (cell, place)
+
+    ports = {}
+    for entry in section(text, "PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            raise InputError(f"unparsed pin: {entry.splitlines()[0][:120]}")
+        ports[match.group(1)] = match.group(2)
+
+    nets = {}
+    for entry in section(text, "NETS"):
+        parsed = parse_net(entry)
+        if parsed is None:
+            raise InputError(f"unparsed net: {entry.splitlines()[0][:120]}")
+        name, connections, use = parsed
+        nets[name] = (connections, use)
+    return scale, components, ports, nets
+
+
+# Checks
+
+def cell_box(place, size, scale):
+    x, y, orient = place
+    width, height = size
+    if orient in SWAPPED:
+        width, height = height, width
+    return x * scale, y * scale, x * scale + width, y * scale + height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--kinds", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--reach", type=float, default=15.0, help="largest distance to a full cluster in um")
+    args = parser.parse_args()
+
+    faults = Faults()
+    try:
+        sizes, lef_pins = read_lefs(args.lefs)
+        kinds = read_kinds(args.kinds)
+        chain_flops = read_chains(args.chains)
+        scale, components, ports, nets = read_def(args.def_path)
+    except InputError as error:
+        print(f"FAIL  {error}")
+        print("SPARE CELLS FAIL  input not read")
+        return 1
+
+    kind_cells = {kind: cell for kind, cell, count, extra in kinds}
+    for kind, cell, count, extra in kinds:
+        if cell not in sizes:
+            faults.add(f"kinds table: no LEF size for {kind} cell {cell}")
+    if "tie" not in kind_cells:
+        faults.add("kinds table has no tie kind")
+
+    # Spares and clusters
+    clusters = {}
+    spares = {}
+    for name, (cell, place) in components.items():
+        match = SPARE.fullmatch(name)
+        kind = match.group(2) if match else "tie" if TIE.fullmatch(name) else None
+        match = match or TIE.fullmatch(name)
+        if kind is None:
+            if name.startswith("spare_"):
+                faults.add(f"component {name} is named as a spare but not as spare_cNN_<kind>_<copy> or spare_cNN_tie")
+            continue
+        cluster = f"spare_c{match.group(1)}"
+        if kind not in kind_cells:
+            faults.add(f"spare {name} is of kind {kind}, which is not in the kinds table")
+            continue
+        if cell != kind_cells[kind]:
+            faults.add(f"spare {name} is a {cell}, not the kind's {kind_cells[kind]}")
+        if place is None:
+            faults.add(f"spare {name} is not placed")
+            continue
+        if place[2] not in UPRIGHT | SWAPPED:
+            faults.add(f"spare {name} has an unknown orientation {place[2]}")
+            continue
+        if cell not in sizes:
+            faults.add(f"spare {name}: no LEF size for {cell}")
+            continue
+        spares[name] = (cluster, kind, cell)
+        clusters.setdefault(cluster, {}).setdefault(kind, []).append(name)
+    if not clusters:
+        faults.add("no spare clusters in the layout")
+
+    # Pins on nets
+    pin_net = {}
+    for net, (connections, use) in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            if instance not in components:
+                faults.add(f"net {net} connects {instance}/{pin}, which is not a component")
+            elif (instance, pin) in pin_net:
+                faults.add(f"pin {instance}/{pin} is on two nets, {pin_net[instance, pin]} and {net}")
+            else:
+                pin_net[instance, pin] = net
+
+    scan_enable = ports.get(SCAN_ENABLE_PORT)
+    if scan_enable is None:
+        faults.add(f"no port {SCAN_ENABLE_PORT} in the PINS section")
+    elif scan_enable not in nets or ("PIN", SCAN_ENABLE_PORT) not in nets[scan_enable][0]:
+        faults.add(f"port {SCAN_ENABLE_PORT} is not on its net {scan_enable} in the NETS section")
+
+    tie_of_net = {}
+    for name, (cluster, kind, cell) in spares.items():
+        if kind == "tie":
+            net = pin_net.get((name, "L"))
+            if net is None:
+                faults.add(f"tie {name} output L is on no net")
+            else:
+                tie_of_net[net] = name
+
+    # Spare pins
+    for instance, pin in sorted(pin_net):
+        if instance in spares and pin not in lef_pins.get(spares[instance][2], {}):
+            faults.add(f"net {pin_net[instance, pin]} connects {instance}/{pin}, which its LEF cell lacks")
+    for name, (cluster, kind, cell) in sorted(spares.items()):
+        for pin, view in sorted(lef_pins.get(cell, {}).items()):
+            if view["use"] in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if net is not None and nets[net][1] == "CLOCK":
+                faults.add(f"spare pin {name}/{pin} is on clock net {net}")
+            if net is not None and net == scan_enable:
+                faults.add(f"spare pin {name}/{pin} is on the scan enable net {net}")
+            if view["direction"] == "INPUT":
+                if net is None:
+                    faults.add(f"floating input: spare pin {name}/{pin} is on no net")
+                elif net not in tie_of_net:
+                    faults.add(f"spare input {name}/{pin} is on net {net}, which no spare tie drives")
+                elif spares[tie_of_net[net]][0] != cluster:
+                    faults.add(f"spare input {name}/{pin} is tied by {tie_of_net[net]} of another cluster")
+            elif kind != "tie" and net is not None:
+                loads = [f"port {other}" if instance == "PIN" else f"{instance}/{other}"
+                         for instance, other in nets[net][0] if (instance, other) != (name, pin)]
+                if loads:
+                    faults.add(f"spare output {name}/{pin} is on net {net} with {len(loads)} other pins ({loads[0]})")
+    for net, tie in sorted(tie_of_net.items()):
+        for instance, pin in nets[net][0]:
+            if (instance, pin) == (tie, "L"):
+                continue
+            view = lef_pins.get(components.get(instance, (None,))[0], {}).get(pin) if instance != "PIN" else None
+            if instance not in spares or spares[instance][1] == "tie" or not view or view["direction"] != "INPUT":
+                what = f"port {pin}" if instance == "PIN" else f"{instance}/{pin}"
+                faults.add(f"tie net {net} drives {what}, which is not a spare input")
+
+    # Scan chains
+    for name in sorted(spares):
+        if unescape(name) in chain_flops:
+            faults.add(f"spare {name} is in the scan chain table")
+
+    # Clusters
+    counted = [(kind, count, extra) for kind, cell, count, extra in kinds if count > 0]
+    extras = [(kind, count, extra) for kind, cell, count, extra in kinds if extra > 0]
+    rows = []
+    for cluster in sorted(clusters, key=lambda name: int(name[7:])):
+        members = clusters[cluster]
+        short = [f"{kind} {len(members.get(kind, []))} of {count}" for kind, count, extra in counted
+                 if len(members.get(kind, [])) < count]
+        if short:
+            faults.add(f"cluster {cluster} is not full: {', '.join(short)}")
+        held = [len(members.get(kind, [])) >= count + extra for kind, count, extra in extras]
+        control = "yes" if extras and all(held) else "partial" if any(
+            len(members.get(kind, [])) > count for kind, count, extra in extras) else "no"
+        boxes = np.array([cell_box(components[name][1], sizes[spares[name][2]], scale)
+                          for names in members.values() for name in names])
+        centre = ((boxes[:, 0] + boxes[:, 2]) / 2).mean(), ((boxes[:, 1] + boxes[:, 3]) / 2).mean()
+        bounds = boxes[:, 0].min(), boxes[:, 1].min(), boxes[:, 2].max(), boxes[:, 3].max()
+        rows.append((cluster, centre, bounds, control, not short, members))
+
+    # Placed cells
+    cell_names, cell_centres = [], []
+    for name, (cell, place) in components.items():
+        if name in spares or cell.startswith(LEFT_OUT) or SPARE.fullmatch(name) or TIE.fullmatch(name):
+            continue
+        if place is None:
+            faults.add(f"cell {name} is not placed")
+            continue
+        if cell not in sizes:
+            faults.add(f"cell {name}: no LEF size for {cell}")
+            continue
+        if place[2] not in UPRIGHT | SWAPPED:
+            faults.add(f"cell {name} has an unknown orientation {place[2]}")
+            continue
+        x0, y0, x1, y1 = cell_box(place, sizes[cell], scale)
+        cell_names.append(name)
+        cell_centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+    centres = np.array(cell_centres, dtype=float).reshape(-1, 2)
+    if not len(centres):
+        faults.add("no placed standard cells in the layout")
+
+    # Reach
+    # A cluster is as far from a cell as the farthest of its kinds, each kind
+    # counted by its nearest copy. Clusters with fewer copies than the most
+    # are padded with infinity, which never wins the nearest copy.
+    full = [row for row in rows if row[4]]
+    nearest = np.full(len(centres), np.inf)
+    nearest_cluster = np.full(len(centres), -1)
+    if full and len(centres):
+        stacks = []
+        for kind, count, extra in counted:
+            depth = max(len(row[5][kind]) for row in full)
+            stack = np.full((len(full), depth, 2), np.inf)
+            for index, row in enumerate(full):
+                for copy, name in enumerate(row[5][kind]):
+                    x0, y0, x1, y1 = cell_box(components[name][1], sizes[spares[name][2]], scale)
+                    stack[index, copy] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            stacks.append(stack)
+        for start in range(0, len(centres), CHUNK):
+            block = centres[start:start + CHUNK]
+            farthest = np.zeros((len(block), len(full)))
+            for stack in stacks:
+                distance = (np.abs(block[:, None, None, 0] - stack[None, :, :, 0])
+                            + np.abs(block[:, None, None, 1] - stack[None, :, :, 1]))
+                np.maximum(farthest, distance.min(axis=2), out=farthest)
+            nearest[start:start + CHUNK] = farthest.min(axis=1)
+            nearest_cluster[start:start + CHUNK] = farthest.argmin(axis=1)
+
+    beyond = np.flatnonzero(nearest > args.reach)
+    beyond = beyond[np.argsort(-nearest[beyond], kind="stable")]
+    out_of_reach = []
+    for index in beyond:
+        x, y = centres[index]
+        where = (f"{nearest[index]:.2f} um from {full[nearest_cluster[index]][0]}" if np.isfinite(nearest[index])
+                 else "no full cluster")
+        out_of_reach.append(f"cell {cell_names[index]} at ({x:.2f}, {y:.2f}) um: {where}")
+    if full:
+        for text in out_of_reach[:LISTED_OUT_OF_REACH]:
+            print(f"FAIL  out of reach: {text}")
+    if out_of_reach:
+        worst = (f"worst {nearest[beyond[0]]:.2f} um, cell {cell_names[beyond[0]]}" if full
+                 else "no full cluster in the layout")
+        faults.add(f"reach: {len(beyond)} of {len(centres)} cells have no full cluster within "
+                   f"{args.reach:g} um ({worst})")
+    finite = nearest[np.isfinite(nearest)]
+    worst_reach = "none"
+    if len(finite) == len(nearest) and len(finite):
+        index = int(nearest.argmax())
+        worst_reach = f"{nearest[index]:.2f} um (cell {cell_names[index]}, {full[nearest_cluster[index]][0]})"
+    reach_99 = f"{np.percentile(finite, 99, method='inverted_cdf'):.2f} um" if len(finite) == len(nearest) \
+        and len(finite) else "none"
+
+    # Report
+    lines = [f"Spare cells of {args.def_path}", ""]
+    header = "\t".join(kind for kind, count, extra in counted)
+    lines.append(f"cluster\tcentre x\tcentre y\tx0\ty0\tx1\ty1\tcontrol\tfull\t{header}")
+    for cluster, centre, bounds, control, is_full, members in rows:
+        numbers = "\t".join(str(len(members.get(kind, []))) for kind, count, extra in counted)
+        lines.append(f"{cluster}\t{centre[0]:.3f}\t{centre[1]:.3f}\t" + "\t".join(f"{value:.3f}" for value in bounds)
+                     + f"\t{control}\t{'yes' if is_full else 'no'}\t{numbers}")
+    lines += ["", "kind\tcell\tinstances\tarea um2"]
+    spare_count = tie_count = 0
+    total_area = 0.0
+    for kind, cell, count, extra in kinds:
+        number = sum(len(members.get(kind, [])) for cluster, centre, bounds, control, is_full, members in rows)
+        area = number * sizes[cell][0] * sizes[cell][1] if cell in sizes else 0.0
+        lines.append(f"{kind}\t{cell}\t{number}\t{area:.4f}")
+        total_area += area
+        if kind == "tie":
+            tie_count += number
+        else:
+            spare_count += number
+    lines += [f"total\t\t{spare_count + tie_count}\t{total_area:.4f}", "",
+              f"clusters: {len(rows)} ({len(full)} full, "
+              f"{sum(1 for row in rows if row[3] == 'yes')} control)",
+              f"spare cells: {spare_count}", f"tie cells: {tie_count}", f"spare area: {total_area:.4f} um2", "",
+              f"placed cells judged: {len(centres)}",
+              f"reach limit: {args.reach:g} um (Manhattan, cell centre to the farthest nearest kind)",
+              f"worst distance to a full cluster: {worst_reach}",
+              f"99th percentile: {reach_99}",
+              f"cells beyond the reach: {len(beyond)}"]
+    lines += [f"  {text}" for text in out_of_reach[:REPORTED_OUT_OF_REACH]]
+    if len(out_of_reach) > REPORTED_OUT_OF_REACH:
+        lines.append(f"  and {len(out_of_reach) - REPORTED_OUT_OF_REACH} more")
+    lines += ["", f"faults: {len(faults.lines)}"] + [f"  {text}" for text in faults.lines]
+    try:
+        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.report).write_text("\n".join(lines) + "\n")
+    except OSError as error:
+        faults.add(f"cannot write the report {args.report}: {error}")
+
+    print(f"{len(rows)} clusters ({len(full)} full), {spare_count} spare cells, {tie_count} tie cells, "
+          f"{total_area:.2f} um2")
+    print(f"reach over {len(centres)} cells: worst {worst_reach}, 99th percentile {reach_99}, "
+          f"limit {args.reach:g} um")
+    if faults.lines:
+        print(f"SPARE CELLS FAIL  {len(faults.lines)} fault{'s' if len(faults.lines) > 1 else ''}")
+        return 1
+    print("SPARE CELLS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
