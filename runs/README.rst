@@ -294,6 +294,40 @@ as do H1 and H3.
      - 
      - 
      - 
+   * - T1
+     - spare stage by hand on F7's 1.1 layout, four tries
+     - tie nets routed with every other wire held, 0 violations, no net
+       freed; worst reach 14.88 um
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 58,806
+     - 
+   * - T2
+     - the stage before the review's mix, uncommitted, with tie nets named
+       after their tie cells
+     - sign-off stopped in 9 checks on the name clash; after the rename
+       every check passed but ``record``
+     - +31.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,806
+     - 9,086.6
+   * - T3
+     - the stage and mix of 2ea6e63 on F7's build (its work folders since
+       renamed, the DEF rebuilt byte for byte)
+     - SIGNOFF PASS (29 checks, --record), own checks pass
+     - +31.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,806
+     - 9,104.3
 
 Records
 -------
@@ -328,3 +362,6 @@ Records
    f7-release-1.2
    m1-synchronizer-mtbf
    m2-reset-synchronizer-fit
+   t1-spare-placement-and-ties
+   t2-spare-first-signoff
+   t3-spare-signoff

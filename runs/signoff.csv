@@ -50,3 +50,20 @@ belluno_cfr_eco,setup_slack_ns,0.031833
 belluno_cfr_eco,synth_cells,49954
 belluno_cfr_eco,timed_endpoints,42173
 belluno_cfr_eco,wire_length_um,285371
+belluno_cfr_spare,bench_cycles_per_sample,8
+belluno_cfr_spare,bench_latency_cycles,314
+belluno_cfr_spare,bench_taps,31
+belluno_cfr_spare,cell_area_um2,9104.34
+belluno_cfr_spare,core_area_um2,17019.5
+belluno_cfr_spare,die_area_um2,18198.8
+belluno_cfr_spare,excepted_endpoints,350
+belluno_cfr_spare,exceptions,16
+belluno_cfr_spare,hold_slack_ns,0.007654
+belluno_cfr_spare,latency_margin_cycles,6
+belluno_cfr_spare,max_delays_ns,16.3335
+belluno_cfr_spare,period_ns,0.889
+belluno_cfr_spare,power_mw,33.0312
+belluno_cfr_spare,setup_slack_ns,0.031842
+belluno_cfr_spare,synth_cells,49954
+belluno_cfr_spare,timed_endpoints,42173
+belluno_cfr_spare,wire_length_um,286193
