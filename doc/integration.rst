@@ -322,6 +322,42 @@ with the GDS in ``build/grade_1200/final/belluno_cfr.gds`` (``make
 grade-handoff``). Their timing models and SDC carry the grade's period and
 budgets.
 
+Release 1.3: spare cells, the tape-out base at 1.125 GHz
+--------------------------------------------------------
+
+Release 1.3 is release 1.1 with 1,149 spare cells added in free sites of its
+final layout. It is the block's tape-out base at 1.125 GHz. Its footprint,
+pins, pin order, SRAM places, cells and their places, clock trees, netlist
+function and wires are 1.1's, which the sign-off command holds against
+1.1's final layout, so it drops into the same eight slots. Only the
+spares, their 81 tie cells and the 81 tie nets are new. Slack is 1.1's to
+within 0.01 ps, power to within 0.01 mW and the drop to within 0.01 points
+(run T3), and the views are written again from the spared layout.
+
+The spares stand in 81 clusters on a staggered grid, rows 13 um apart and
+clusters 21 um apart in a row, so that every placed cell lies within 15 um
+of a cluster that holds every kind. A cluster holds INVx1, BUFx2, NAND2x1,
+NOR2x1, AOI22x1, AND2x2 and OR2x2 in LVT, XOR2x1, AOI21x1 and OAI21x1 in
+SLVT, two SDFHx1 scan flops, an ICGx1 clock gate and the TIELOx1 that holds
+every input of the cluster low. The three clusters over the AHB-Lite slave,
+the settings transfer's fabric side and the clip counters hold two more
+flops, a NAND2, an AOI22 and an inverter. The spares are named
+``spare_cNN_<kind>_<copy>``, the tie cells ``spare_cNN_tie`` and the tie
+nets ``spare_cNN_low``, and ``make spare-report`` lists every cluster with
+its place and contents. The plan and its review are in :doc:`spare_cells`.
+
+The spare outputs are open, and the flops and the clock gate are on no clock
+tree and in no scan chain, so the top sees no change in its tests or its
+clock balance. A later fix in the metal layers alone changes wires and vias
+on M1 to M7, keeps every cell and fill cell in place, and hangs a spare flop
+that it uses on a leaf of the ``clk`` or ``hclk`` tree and in the chain of
+that clock. Such a fix changes the block's Liberty views and its scan chain
+table, which the top must then take again.
+
+The views of release 1.3 (``make spare-handoff``) have 1.0's names and lie
+in ``build/spare/views``, with the GDS in ``build/spare/final/belluno_cfr.gds``
+and the netlist with the spares in ``build/spare/final/belluno_cfr.v``.
+
 Hand-off views
 --------------
 
@@ -400,5 +436,8 @@ synchronizer's first flop gives a time constant of 14.3 ps and an MTBF of
 about 10^16.0 years at 833 ps, for at most one release of ``rst_n`` a
 second (run M2). Both figures are estimates from the cell netlists without
 wire resistance.
-Nothing else is open. The sign-off command passed every check for all three
+The 1.2 GHz grade of release 1.2 has no spare cells, so a late fix of the
+grade needs new masks for its cell layers.
+
+Nothing else is open. The sign-off command passed every check for all four
 releases, and none of its checks is pending.

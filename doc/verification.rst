@@ -268,6 +268,17 @@ check takes 1.0's synthesis figures, from which the fixed outline was
 derived. Synthesis of the grade stops unless it took ``clk`` at 833 ps; that
 guard was seen to fail on a synthesis with the block's constraints.
 
+Release 1.3's own checks run with ``make spare-checks``: those of 1.1 on
+the spared layout, with 1.1's chains and register copies, the SRAM places
+against 1.1's, and the spare report. The floorplan and scan check leaves
+the flops named as spares to that report, which fails on a spare off its
+cluster's tie, a loaded spare output, a spare in a chain or on a clock or
+scan enable net, a cluster without every kind, or a placed cell farther
+than 15 um from a full cluster. The final netlist is proved against 1.1's
+synthesis after ``scripts/strip_spares.py`` has taken the spares off a
+copy, which it does only where their outputs are open and their inputs
+tied.
+
 Checks of our own
 -----------------
 
@@ -294,6 +305,12 @@ once on a deliberately bad input in ``tests/cases/``.
      - Insertion delay and skew of each clock at SS and FF. A report only.
    * - ``grade-macros``
      - The grade's SRAMs stand where 1.1's stand, in place and orientation.
+   * - ``spare-report``
+     - Every spare input is on its own cluster's tie net, no spare output
+       drives a load, no spare is in a chain or on a clock or scan enable
+       net, every cluster holds every kind, and every placed cell lies
+       within 15 um of a full cluster. It fails on a floating spare input
+       and on a missing cluster (``spare-report-bad``).
    * - ``eco-guard-bad``
      - The release 1.1 ECO stage stops on a start database that ties
        another set of ``hrdata`` bits low.

@@ -328,6 +328,16 @@ as do H1 and H3.
      - 0
      - 58,806
      - 9,104.3
+   * - F8
+     - c60be98, clean checkout and empty build
+     - releases 1.0, 1.1, 1.2 and 1.3, SIGNOFF PASS for all four
+     - +31.8, +31.8, +30.6, +31.8
+     - 0
+     - +9.8, +7.7, +11.6, +7.7
+     - 0
+     - 0
+     - 57,171, 57,657, 59,909, 58,806
+     - 8,865, 8,935, 9,142, 9,104
 
 Records
 -------
@@ -365,3 +375,4 @@ Records
    t1-spare-placement-and-ties
    t2-spare-first-signoff
    t3-spare-signoff
+   f8-release-1.3

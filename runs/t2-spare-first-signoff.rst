@@ -28,7 +28,9 @@ copy of the netlist without the spares, after checking that every spare
 output is open and every spare input sits on its own cluster's tie net, and
 the proof runs on that copy. On the renamed layout the copy holds exactly
 the lines of 1.1's final netlist, in another order, and the proof passed in
-28 s.
+28 s. On a copy of the netlist with ``spare_c05_flop_0``'s D moved onto a
+net of the design, the script stopped with "spare_c05_flop_0/D is on
+_012345_, not on its tie net spare_c05_low".
 
 A second whole run on the renamed layout (the plan's first mix, before the
 review) passed every check that it reached, among them ``constrained``
