@@ -284,7 +284,8 @@ as do H1 and H3.
      - 
      - 
    * - M2
-     - the reset synchronizer's flop timed at the node that drives its output
+     - 7650c30: the reset synchronizer's flop timed at the node that drives
+       its output
      - reset synchronizer tau 14.3 ps, MTBF about 10^16.0 years at 833 ps;
        ``make sync_mtbf`` passes
      - 

@@ -7,7 +7,8 @@ F8: releases 1.0 to 1.3 from a clean checkout
 release 1.3 on 1.1's final database, each followed by the checks of our own
 and the equivalence proofs. It took 7,974 s and ended with exit code 0. CI's
 script ran on another clean copy of the same commit alongside and passed all
-13 steps in 935 s.
+13 steps in 935 s, and on a clean copy of 2625936, which adds this record,
+in 804 s.
 
 The four layouts repeat exactly. 1.0's, 1.1's and 1.2's final DEFs are those
 of run F7, and 1.3's is that of run T3 (built there with 4 threads, here

@@ -93,6 +93,19 @@ synthesis. The spare report:
    99th percentile 13.36 um, limit 15 um
    SPARE CELLS PASS
 
+The first calls of ``make spare-checks`` on this layout went wrong before
+they passed. The checks' sub-make looked for 1.1's synthesis, register
+copies and chains under ``build/spare``, found none, and began to rebuild
+1.0's stages there: a synthesis, then the floorplan, grid, scan swap,
+global placement and, since the spare stage had written its placed layout
+to ``build/spare/place``, a placement and a cloning on top of it. Both
+calls were stopped, ``build/spare`` was emptied, and the stage was run
+again. The sub-make now takes ``SYNTH_DIR`` and ``CLONE_DIR`` from 1.1's
+build, and the stage writes to ``spare_place`` and ``tie_route``, names that
+no stage of 1.0 uses. The rebuilt final DEF equals the one this run signed
+off, byte for byte. The same calls showed the floorplan and scan check
+failing on the spare flops, which now go to the spare report (run T2).
+
 It failed, as it must, on a copy with ``spare_c40_nand2_0/A`` left
 floating and on a copy without cluster ``spare_c40``, where 743 cells lost
 their full cluster within 15 um. The worst cell lies just east of the
