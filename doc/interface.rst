@@ -194,8 +194,10 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
    * - 0x024
      - ``CONFIG``
      - RO
-     - ``TAPS``
-     - 5:0 filter length
+     - ``TAPS``, and the metal revision in 11:8
+     - 5:0 filter length; 11:8 metal revision: 0 in releases 1.0 to 1.3 and
+       in the 1.2 GHz grade, 1 in release 1.4, one more in each later
+       metal-only release; other bits 0. Release 1.4 reads 0x0000011F
    * - 0x028
      - ``CLIP_COUNT``
      - RO
@@ -266,17 +268,28 @@ high) and change nothing.
 
    * - Transfer
      - Response
-   * - ``hsize`` other than word, or ``haddr[1:0]`` not zero
+   * - ``hsize`` other than word, or ``haddr[1:0]`` not zero, read or write,
+       at any address
      - ERROR
-   * - read or write of an address in 0x02C to 0xFFF (0x028 to 0xFFF in
-       release 1.0)
+   * - write of an address in 0x02C to 0xFFF (0x028 to 0xFFF in release 1.0)
      - ERROR
+   * - read of an address in 0x02C to 0xFFF (0x028 to 0xFFF in release 1.0)
+     - ERROR in releases 1.0 to 1.3 and the grade; from release 1.4, OKAY,
+       data 0
    * - write to ``ID``, ``STATUS``, ``ACTIVE_*``, ``CONFIG`` or ``CLIP_COUNT``
      - ERROR
-   * - read of the coefficient space
-     - ERROR
+   * - read of the coefficient space (0x1000 to 0x1FFF)
+     - ERROR in releases 1.0 to 1.3 and the grade; from release 1.4, OKAY,
+       data 0
    * - read of ``COMMIT``
      - OKAY, data 0
+
+From release 1.4 a register dump that reads the whole window word by word
+therefore never meets an ERROR: every word-sized, aligned read completes with
+zero wait states, and returns 0 unless it reads one of the registers above at
+its own address. A read never returns a register through the low address
+bits alone: 0x044 and 0x1004 read 0, not ``THRESH1``. Such a read changes
+nothing, as every read does.
 
 Read data is driven in the data phase and is zero otherwise. A register write
 takes effect at the end of its data phase.

@@ -355,6 +355,21 @@ counting. The automatic commit's transfer then copies the clips counted since
 the compute side's last take, so the counts held for a transfer that the
 reset interrupted are lost.
 
+Register reads and the metal revision
+-------------------------------------
+
+From release 1.4, a taken AHB-Lite read that is word-sized and aligned never
+gets the ERROR response. A read of an address with no readable register
+(0x02C to 0xFFF, and the write-only coefficient space 0x1000 to 0x1FFF)
+completes with zero wait states, ``hrdata`` 0 and no change of state, and a
+read of a register returns it only at its own address. Writes there, writes
+to read-only registers and transfers that are not word-sized and aligned
+keep the two-cycle ERROR response. ``CONFIG`` bits 11:8 hold the metal
+revision of the tape-out base: 0 in releases 1.0 to 1.3 and in the 1.2 GHz
+grade, 1 in release 1.4, and one more in each later release made in the
+metal layers alone, so that software can tell a fixed part from the base.
+The registers and responses are listed in :doc:`interface`.
+
 Resets
 ------
 
