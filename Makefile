@@ -65,10 +65,16 @@ include flow/grade_1200.mk
 # Release 1.3, spare cells on release 1.1
 include spare/spare.mk
 
+# Release 1.4, metal revision 1 on release 1.3
+include mrev/mrev.mk
+include mrev/spare_report.mk
+include mrev/masks.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
 include tools/spare.mk
+include tools/mrev.mk
 
 # Checks of our own
 include scripts/checks.mk
@@ -80,7 +86,8 @@ handoff: gds views final_image
 # Sign-off from a clean checkout: the whole layout, the sign-off command, then
 # the checks of our own on the final layout, for release 1.0, then for the
 # release 1.1 ECO on its database, then for the release 1.2 speed grade, then
-# for release 1.3, the spare cells on 1.1's layout
+# for release 1.3, the spare cells on 1.1's layout, then for release 1.4, the
+# metal-only fix on 1.3's layout
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -94,3 +101,4 @@ signoff: handoff
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) mrev-signoff

@@ -115,7 +115,14 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--fixed", help="name pattern of the cells that a metal fix wired in")
     args = parser.parse_args()
+
+    # A metal fix's cells come first, ringed, since a handful of gates is
+    # smaller than a pixel at this width
+    blocks = list(BLOCKS)
+    if args.fixed:
+        blocks.insert(0, ("metal fix", args.fixed, 0xFF00C8, 1008))
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -131,7 +138,7 @@ def main():
 
     # Registers and macros keep their hierarchical names, the logic between
     # them does not, so it is colored by the blocks of its neighbours.
-    rules = [re.compile(pattern) for _, pattern, _, _ in BLOCKS]
+    rules = [re.compile(pattern) for _, pattern, _, _ in blocks]
     placed = list(components(args.def_path))
     labels = {}
     for name, master, *_ in placed:
@@ -142,8 +149,8 @@ def main():
     spread_labels(labels, args.def_path)
 
     # Block outlines on layers of their own
-    layers = [layout.layer(number, 0) for _, _, _, number in BLOCKS]
-    counts = [0] * len(BLOCKS)
+    layers = [layout.layer(number, 0) for _, _, _, number in blocks]
+    counts = [0] * len(blocks)
     for name, master, x, y, orient in placed:
         if master not in sizes or name not in labels:
             continue
@@ -152,6 +159,11 @@ def main():
             width, height = height, width
         top.shapes(layers[labels[name]]).insert(db.DBox(x, y, x + width, y + height))
         counts[labels[name]] += 1
+        if args.fixed and labels[name] == 0:
+            ring = db.DBox(x - 4, y - 4, x + width + 4, y + height + 4)
+            inner = db.DBox(x - 3.2, y - 3.2, x + width + 3.2, y + height + 3.2)
+            region = db.Region(ring.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu))
+            top.shapes(layers[0]).insert(region)
 
     # Wires faint, blocks on top
     view = lay.LayoutView()
@@ -170,7 +182,7 @@ def main():
         props.frame_color = color
         props.dither_pattern = 1
         view.insert_layer(view.end_layers(), props)
-    for _, _, color, number in BLOCKS:
+    for _, _, color, number in blocks:
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@{index + 1}"
         props.fill_color = color
@@ -184,7 +196,7 @@ def main():
     box = top.dbbox()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.out, args.width, height)
-    for (label, _, color, _), count in zip(BLOCKS, counts):
+    for (label, _, color, _), count in zip(blocks, counts):
         print(f"{label}: {count} cells, #{color:06X}")
 
 

@@ -61,7 +61,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds_merge.py
 
 $(FINAL_DIR)/layout.png: $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/final_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) $(FLOW_DIR)/final_image.py --def $(FINAL_DEF) \
-		--gds $(FINAL_GDS) --lefs $(CELL_LEFS) $(MACRO_LEF) --out $@ 2>&1 | tee $(FINAL_DIR)/layout_image.log
+		--gds $(FINAL_GDS) --lefs $(CELL_LEFS) $(MACRO_LEF) --out $@ $(FINAL_IMAGE_ARGS) 2>&1 \
+		| tee $(FINAL_DIR)/layout_image.log
+
+FINAL_IMAGE_ARGS ?=
 
 # Views
 # The Liberty views are timed without the SDC's driving cells, which would

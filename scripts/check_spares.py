@@ -10,12 +10,15 @@ import numpy as np
 
 SPARE = re.compile(r"spare_c(\d+)_([a-z0-9]+)_(\d+)")
 TIE = re.compile(r"spare_c(\d+)_tie")
+TIE_NET = re.compile(r"spare_c\d+_low")
+FLOP_KIND = "flop"
 LEFT_OUT = ("FILLER", "TAPCELL", "fakeregfile")
 SWAPPED = {"E", "W", "FE", "FW"}
 UPRIGHT = {"N", "S", "FN", "FS"}
 SCAN_ENABLE_PORT = "scan_en"
 LISTED_OUT_OF_REACH = 10
 REPORTED_OUT_OF_REACH = 200
+LISTED_PINS = 3
 CHUNK = 4096
 
 
@@ -97,12 +100,12 @@ def read_chains(path):
     lines = read_text(path, "chain table").splitlines()
     if not lines or lines[0].split("\t") != ["chain", "position", "flop", "clock"]:
         raise InputError(f"chain table {path} lacks the header chain, position, flop, clock")
-    flops = set()
+    flops = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
             raise InputError(f"chain table {path} line {number} is not chain, position, flop, clock: {line!r}")
-        flops.add(unescape(fields[2]))
+        flops.setdefault(unescape(fields[2]), (int(fields[0]), int(fields[1]), fields[3]))
     if not flops:
         raise InputError(f"chain table {path} has no flops")
     return flops
@@ -176,11 +179,14 @@ def read_def(path):
         components[name] = (cell, place)
 
     ports = {}
+    port_directions = {}
     for entry in section(text, "PINS"):
         match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
         if not match:
             raise InputError(f"unparsed pin: {entry.splitlines()[0][:120]}")
         ports[match.group(1)] = match.group(2)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+        port_directions[match.group(1)] = direction.group(1) if direction else None
 
     nets = {}
     for entry in section(text, "NETS"):
@@ -189,7 +195,7 @@ def read_def(path):
             raise InputError(f"unparsed net: {entry.splitlines()[0][:120]}")
         name, connections, use = parsed
         nets[name] = (connections, use)
-    return scale, components, ports, nets
+    return scale, components, ports, port_directions, nets
 
 
 # Checks
@@ -200,6 +206,54 @@ def cell_box(place, size, scale):
     if orient in SWAPPED:
         width, height = height, width
     return x * scale, y * scale, x * scale + width, y * scale + height
+
+
+def pin_names(connections, skip):
+    return [f"port {pin}" if instance == "PIN" else f"{instance}/{pin}"
+            for instance, pin in connections if (instance, pin) != skip]
+
+
+def listed(names):
+    if len(names) <= LISTED_PINS:
+        return ", ".join(names) or "none"
+    return f"{', '.join(names[:LISTED_PINS])} and {len(names) - LISTED_PINS} more"
+
+
+def reach_to(centres, targets, kinds):
+    # A cluster is as far from a cell as the farthest of its kinds, each kind
+    # counted by its nearest copy. Clusters with fewer copies than the most
+    # are padded with infinity, which never wins the nearest copy.
+    nearest = np.full(len(centres), np.inf)
+    nearest_cluster = np.full(len(centres), -1)
+    if not targets or not len(centres):
+        return nearest, nearest_cluster
+    stacks = []
+    for kind in kinds:
+        depth = max(len(copies[kind]) for copies in targets)
+        stack = np.full((len(targets), depth, 2), np.inf)
+        for index, copies in enumerate(targets):
+            for copy, point in enumerate(copies[kind]):
+                stack[index, copy] = point
+        stacks.append(stack)
+    for start in range(0, len(centres), CHUNK):
+        block = centres[start:start + CHUNK]
+        farthest = np.zeros((len(block), len(targets)))
+        for stack in stacks:
+            distance = (np.abs(block[:, None, None, 0] - stack[None, :, :, 0])
+                        + np.abs(block[:, None, None, 1] - stack[None, :, :, 1]))
+            np.maximum(farthest, distance.min(axis=2), out=farthest)
+        nearest[start:start + CHUNK] = farthest.min(axis=1)
+        nearest_cluster[start:start + CHUNK] = farthest.argmin(axis=1)
+    return nearest, nearest_cluster
+
+
+def reach_figures(nearest, nearest_cluster, cell_names, cluster_names):
+    finite = nearest[np.isfinite(nearest)]
+    if len(finite) != len(nearest) or not len(finite):
+        return "none", "none"
+    index = int(nearest.argmax())
+    worst = f"{nearest[index]:.2f} um (cell {cell_names[index]}, {cluster_names[nearest_cluster[index]]})"
+    return worst, f"{np.percentile(finite, 99, method='inverted_cdf'):.2f} um"
 
 
 def main():
@@ -217,7 +271,7 @@ def main():
         sizes, lef_pins = read_lefs(args.lefs)
         kinds = read_kinds(args.kinds)
         chain_flops = read_chains(args.chains)
-        scale, components, ports, nets = read_def(args.def_path)
+        scale, components, ports, port_directions, nets = read_def(args.def_path)
     except InputError as error:
         print(f"FAIL  {error}")
         print("SPARE CELLS FAIL  input not read")
@@ -289,6 +343,22 @@ def main():
             else:
                 tie_of_net[net] = name
 
+    # Used spares
+    # A spare is used once a pin leaves its own cluster's tie net, or its
+    # output is put on a net. Ties are never used.
+    used = {}
+    for name, (cluster, kind, cell) in sorted(spares.items()):
+        if kind == "tie":
+            continue
+        pins = {pin: (view["direction"], pin_net.get((name, pin))) for pin, view in lef_pins.get(cell, {}).items()
+                if view["use"] not in ("POWER", "GROUND")}
+        if any(net is not None and (net != f"{cluster}_low" or direction != "INPUT")
+               for direction, net in pins.values()):
+            used[name] = pins
+
+    def on_tie_net(net):
+        return net in tie_of_net or TIE_NET.fullmatch(unescape(net)) is not None
+
     # Spare pins
     for instance, pin in sorted(pin_net):
         if instance in spares and pin not in lef_pins.get(spares[instance][2], {}):
@@ -298,6 +368,17 @@ def main():
             if view["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
+            if name in used:
+                if view["direction"] == "INPUT":
+                    if net is None:
+                        faults.add(f"floating input: spare pin {name}/{pin} is on no net")
+                    elif on_tie_net(net):
+                        faults.add(f"used spare input {name}/{pin} is still on tie net {net}")
+                elif net is None:
+                    faults.add(f"used spare output {name}/{pin} drives nothing (open)")
+                elif not pin_names(nets[net][0], (name, pin)):
+                    faults.add(f"used spare output {name}/{pin} drives nothing (net {net} has no other pin)")
+                continue
             if net is not None and nets[net][1] == "CLOCK":
                 faults.add(f"spare pin {name}/{pin} is on clock net {net}")
             if net is not None and net == scan_enable:
@@ -309,11 +390,23 @@ def main():
                     faults.add(f"spare input {name}/{pin} is on net {net}, which no spare tie drives")
                 elif spares[tie_of_net[net]][0] != cluster:
                     faults.add(f"spare input {name}/{pin} is tied by {tie_of_net[net]} of another cluster")
-            elif kind != "tie" and net is not None:
-                loads = [f"port {other}" if instance == "PIN" else f"{instance}/{other}"
-                         for instance, other in nets[net][0] if (instance, other) != (name, pin)]
-                if loads:
-                    faults.add(f"spare output {name}/{pin} is on net {net} with {len(loads)} other pins ({loads[0]})")
+
+    # Nets of used spares: one driver each, and a load unless the spare's
+    # open output was reported above
+    for net in sorted({net for pins in used.values() for _, net in pins.values() if net is not None}):
+        drivers = []
+        loads = []
+        for instance, pin in nets[net][0]:
+            if instance == "PIN":
+                (drivers if port_directions.get(pin) == "INPUT" else loads).append(f"port {pin}")
+                continue
+            view = lef_pins.get(components.get(instance, (None,))[0], {}).get(pin)
+            (drivers if view and view["direction"] == "OUTPUT" else loads).append(f"{instance}/{pin}")
+        if len(drivers) != 1:
+            faults.add(f"net {net} of a used spare has {len(drivers)} drivers: {listed(drivers)}")
+        if not loads and len(nets[net][0]) > 1:
+            faults.add(f"net {net} of a used spare has no load")
+
     for net, tie in sorted(tie_of_net.items()):
         for instance, pin in nets[net][0]:
             if (instance, pin) == (tie, "L"):
@@ -324,9 +417,29 @@ def main():
                 faults.add(f"tie net {net} drives {what}, which is not a spare input")
 
     # Scan chains
+    # A used spare flop joins the chain of its clock. Its clock is known from
+    # the chain flops that share its clock net.
+    scan_notes = {}
     for name in sorted(spares):
-        if unescape(name) in chain_flops:
-            faults.add(f"spare {name} is in the scan chain table")
+        entry = chain_flops.get(unescape(name))
+        if name not in used or spares[name][1] != FLOP_KIND:
+            if entry is not None:
+                faults.add(f"spare {name} is in the scan chain table")
+            continue
+        if entry is None:
+            faults.add(f"used spare flop {name} is in no scan chain")
+            continue
+        chain, position, clock = entry
+        clock_pins = [pin for pin, view in lef_pins[spares[name][2]].items() if view["use"] == "CLOCK"]
+        clock_nets = sorted({used[name][pin][1] for pin in clock_pins if used[name][pin][1] is not None})
+        domains = sorted({chain_flops[unescape(instance)][2] for net in clock_nets for instance, pin in nets[net][0]
+                          if instance != name and unescape(instance) in chain_flops})
+        if domains and domains != [clock]:
+            faults.add(f"used spare flop {name} is in chain {chain} of {clock}, but its clock net "
+                       f"{', '.join(clock_nets)} clocks flops of {', '.join(domains)}")
+        known = f"clock net {', '.join(clock_nets)} clocks flops of {', '.join(domains)}" if domains \
+            else f"clock net {', '.join(clock_nets) or 'none'} clocks no chain flop, so its domain is not checked"
+        scan_notes[name] = f"{name} is in chain {chain} at position {position} ({clock}), {known}"
 
     # Clusters
     counted = [(kind, count, extra) for kind, cell, count, extra in kinds if count > 0]
@@ -369,31 +482,15 @@ def main():
         faults.add("no placed standard cells in the layout")
 
     # Reach
-    # A cluster is as far from a cell as the farthest of its kinds, each kind
-    # counted by its nearest copy. Clusters with fewer copies than the most
-    # are padded with infinity, which never wins the nearest copy.
+    def copy_centre(name):
+        x0, y0, x1, y1 = cell_box(components[name][1], sizes[spares[name][2]], scale)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    counted_kinds = [kind for kind, count, extra in counted]
     full = [row for row in rows if row[4]]
-    nearest = np.full(len(centres), np.inf)
-    nearest_cluster = np.full(len(centres), -1)
-    if full and len(centres):
-        stacks = []
-        for kind, count, extra in counted:
-            depth = max(len(row[5][kind]) for row in full)
-            stack = np.full((len(full), depth, 2), np.inf)
-            for index, row in enumerate(full):
-                for copy, name in enumerate(row[5][kind]):
-                    x0, y0, x1, y1 = cell_box(components[name][1], sizes[spares[name][2]], scale)
-                    stack[index, copy] = ((x0 + x1) / 2, (y0 + y1) / 2)
-            stacks.append(stack)
-        for start in range(0, len(centres), CHUNK):
-            block = centres[start:start + CHUNK]
-            farthest = np.zeros((len(block), len(full)))
-            for stack in stacks:
-                distance = (np.abs(block[:, None, None, 0] - stack[None, :, :, 0])
-                            + np.abs(block[:, None, None, 1] - stack[None, :, :, 1]))
-                np.maximum(farthest, distance.min(axis=2), out=farthest)
-            nearest[start:start + CHUNK] = farthest.min(axis=1)
-            nearest_cluster[start:start + CHUNK] = farthest.argmin(axis=1)
+    nearest, nearest_cluster = reach_to(
+        centres, [{kind: [copy_centre(name) for name in row[5][kind]] for kind in counted_kinds} for row in full],
+        counted_kinds)
 
     beyond = np.flatnonzero(nearest > args.reach)
     beyond = beyond[np.argsort(-nearest[beyond], kind="stable")]
@@ -411,13 +508,18 @@ def main():
                  else "no full cluster in the layout")
         faults.add(f"reach: {len(beyond)} of {len(centres)} cells have no full cluster within "
                    f"{args.reach:g} um ({worst})")
-    finite = nearest[np.isfinite(nearest)]
-    worst_reach = "none"
-    if len(finite) == len(nearest) and len(finite):
-        index = int(nearest.argmax())
-        worst_reach = f"{nearest[index]:.2f} um (cell {cell_names[index]}, {full[nearest_cluster[index]][0]})"
-    reach_99 = f"{np.percentile(finite, 99, method='inverted_cdf'):.2f} um" if len(finite) == len(nearest) \
-        and len(finite) else "none"
+    worst_reach, reach_99 = reach_figures(nearest, nearest_cluster, cell_names, [row[0] for row in full])
+
+    # Reach to the clusters that still hold every kind unused, a figure only
+    unused_copies = {row[0]: {kind: [name for name in row[5].get(kind, []) if name not in used]
+                              for kind in counted_kinds} for row in rows}
+    unused_full = [row[0] for row in rows
+                   if all(len(unused_copies[row[0]][kind]) >= count for kind, count, extra in counted)]
+    unused_nearest, unused_cluster = reach_to(
+        centres, [{kind: [copy_centre(name) for name in unused_copies[cluster][kind]] for kind in counted_kinds}
+                  for cluster in unused_full], counted_kinds)
+    unused_worst, unused_99 = reach_figures(unused_nearest, unused_cluster, cell_names, unused_full)
+    unused_beyond = int(np.count_nonzero(unused_nearest > args.reach))
 
     # Report
     lines = [f"Spare cells of {args.def_path}", ""]
@@ -451,6 +553,21 @@ def main():
     lines += [f"  {text}" for text in out_of_reach[:REPORTED_OUT_OF_REACH]]
     if len(out_of_reach) > REPORTED_OUT_OF_REACH:
         lines.append(f"  and {len(out_of_reach) - REPORTED_OUT_OF_REACH} more")
+    lines += ["", f"clusters with every kind unused: {len(unused_full)} (a figure, not a rule)",
+              f"worst distance to such a cluster: {unused_worst}",
+              f"99th percentile: {unused_99}",
+              f"cells beyond the reach of such a cluster: {unused_beyond}"]
+
+    lines += ["", f"used spares: {len(used)}"]
+    if used:
+        lines.append("spare\tcell\tcluster\tpin\trole\tnet\tother pins\ton the net")
+    for name, pins in used.items():
+        cluster, kind, cell = spares[name]
+        for pin, (direction, net) in sorted(pins.items(), key=lambda item: (item[1][0] != "INPUT", item[0])):
+            others = pin_names(nets[net][0], (name, pin)) if net is not None else []
+            role = "reads" if direction == "INPUT" else "drives"
+            lines.append(f"{name}\t{cell}\t{cluster}\t{pin}\t{role}\t{net or '-'}\t{len(others)}\t{listed(others)}")
+    lines += [f"  {text}" for text in scan_notes.values()]
     lines += ["", f"faults: {len(faults.lines)}"] + [f"  {text}" for text in faults.lines]
     try:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
@@ -462,6 +579,9 @@ def main():
           f"{total_area:.2f} um2")
     print(f"reach over {len(centres)} cells: worst {worst_reach}, 99th percentile {reach_99}, "
           f"limit {args.reach:g} um")
+    print(f"used spares: {len(used)} of {spare_count}")
+    print(f"reach to the {len(unused_full)} clusters with every kind unused: worst {unused_worst}, "
+          f"99th percentile {unused_99}")
     if faults.lines:
         print(f"SPARE CELLS FAIL  {len(faults.lines)} fault{'s' if len(faults.lines) > 1 else ''}")
         return 1

@@ -21,10 +21,8 @@ if {[file exists $spare_dir/free_nets.txt]} {
 }
 
 # Held wiring
-# The router moves finished wires to make way for new ones, so every routed
-# net but the tie nets is turned into a special net here, with its shapes as
-# special wires that the router must route around. This session only routes
-# the tie nets, and their wires are copied into the database afterwards.
+# Only the tie nets are routed in this session.
+source spare/held_wiring.tcl
 set held 0
 foreach net [$block getNets] {
     set wire [$net getWire]
@@ -32,24 +30,7 @@ foreach net [$block getNets] {
         || [dict exists $free_nets [$net getName]]} {
         continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
+    hold_net_wiring $net
     incr held
 }
 puts "held nets: $held, free nets: [dict size $free_nets]"

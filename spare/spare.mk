@@ -14,7 +14,7 @@ SPARE_GRID := --row-pitch 13 --anchor-pitch 21 --offset 7.5 0 --macro-clearance 
 SPARE_ENV = $(STAGE_ENV) BUILD_DIR=$(SPARE_BUILD) START_DB=$(SPARE_START_DIR)/belluno_cfr.odb \
 	SPARE_PLAN=$(SPARE_BUILD)/plan.tsv
 SPARE_SCRIPTS := spare/kinds.tsv spare/plan_clusters.py spare/spare_cells.tcl spare/route_ties.tcl \
-	spare/route_faults.py spare/splice_routes.py spare/finish.tcl
+	spare/held_wiring.tcl spare/route_faults.py spare/splice_routes.py spare/finish.tcl
 
 .PHONY: spare-layout spare-handoff
 spare-layout: $(SPARE_DB)

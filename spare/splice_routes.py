@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Copy the wiring of the tie nets and the freed nets from the routing session into the placed DEF."""
+"""Copy the wiring of the nets routed in a session of their own into the placed DEF.
+
+By default those are the spares' tie nets and the freed nets; --nets names them instead.
+"""
 
 import argparse
 import re
@@ -24,7 +27,9 @@ def net_entries(text):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--placed", required=True)
 parser.add_argument("--routed", required=True)
-parser.add_argument("--free", required=True)
+group = parser.add_mutually_exclusive_group(required=True)
+group.add_argument("--free", help="nets freed for the tie routing, beside the tie nets")
+group.add_argument("--nets", help="every net to take, one name a line")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -33,10 +38,15 @@ routed = open(args.routed).read()
 start, end, placed_nets, order = net_entries(placed)
 _, _, routed_nets, _ = net_entries(routed)
 
-wanted = set(name for name in order if re.fullmatch(r"spare_c\d+_low", name))
-wanted |= set(open(args.free).read().split())
-if not any(re.fullmatch(r"spare_c\d+_low", name) for name in wanted):
-    sys.exit("splice_routes: the placed DEF has no tie net")
+if args.nets:
+    wanted = set(open(args.nets).read().split())
+    if not wanted:
+        sys.exit(f"splice_routes: {args.nets} names no net")
+else:
+    wanted = set(name for name in order if re.fullmatch(r"spare_c\d+_low", name))
+    wanted |= set(open(args.free).read().split())
+    if not any(re.fullmatch(r"spare_c\d+_low", name) for name in wanted):
+        sys.exit("splice_routes: the placed DEF has no tie net")
 for name in sorted(wanted):
     if name not in placed_nets:
         sys.exit(f"splice_routes: net {name} is not in the placed DEF")
