@@ -152,9 +152,10 @@ def check_outline(report, design, sizes, area):
 
 
 def check_utilization(report, design, sizes, core):
+    # Fill is left out: a metal fix starts from a filled layout.
     area = 0.0
     for master, *_ in design["components"].values():
-        if master in sizes:
+        if master in sizes and not master.startswith("FILLER"):
             area += sizes[master][0] * sizes[master][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
