@@ -50,6 +50,23 @@ belluno_cfr_eco,setup_slack_ns,0.031833
 belluno_cfr_eco,synth_cells,49954
 belluno_cfr_eco,timed_endpoints,42173
 belluno_cfr_eco,wire_length_um,285371
+belluno_cfr_mrev1,bench_cycles_per_sample,8
+belluno_cfr_mrev1,bench_latency_cycles,314
+belluno_cfr_mrev1,bench_taps,31
+belluno_cfr_mrev1,cell_area_um2,9104.34
+belluno_cfr_mrev1,core_area_um2,17019.5
+belluno_cfr_mrev1,die_area_um2,18198.8
+belluno_cfr_mrev1,excepted_endpoints,350
+belluno_cfr_mrev1,exceptions,16
+belluno_cfr_mrev1,hold_slack_ns,0.007636
+belluno_cfr_mrev1,latency_margin_cycles,6
+belluno_cfr_mrev1,max_delays_ns,16.3335
+belluno_cfr_mrev1,period_ns,0.889
+belluno_cfr_mrev1,power_mw,33.0315
+belluno_cfr_mrev1,setup_slack_ns,0.031842
+belluno_cfr_mrev1,synth_cells,49854
+belluno_cfr_mrev1,timed_endpoints,42173
+belluno_cfr_mrev1,wire_length_um,286272
 belluno_cfr_spare,bench_cycles_per_sample,8
 belluno_cfr_spare,bench_latency_cycles,314
 belluno_cfr_spare,bench_taps,31
