@@ -551,3 +551,120 @@ shared tie that blocks a spare's reuse.
      - low
      - Corrected.
      - The plan
+
+A review of release 1.3 as delivered added Y1 and Y2, which release 1.4
+answers. The plan of release 1.4 (:doc:`metal_rev1`, section Plan) was then
+reviewed against the requirements, the specification and the interface by a
+reviewer who had no part in it, with the first routed layout of 1.4 (run R1)
+at hand. The review worked the changed cones through every input by
+evaluation and ran 1.4's final netlist against the patched RTL in lockstep
+(5 seeds of 20,000 ``hclk`` cycles) and in a dump of every word, and found no
+functional fault. It added Z1 to Z11, on the checks around the fix and on
+the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Y1
+     - Software cannot tell a part with a metal fix from the base.
+     - medium
+     - ``CONFIG`` bits 11:8 hold the metal revision, 1 in release 1.4.
+     - ``register_map`` and ``ahb`` runs (``CONFIG`` reads 0x0000011F)
+   * - Y2
+     - The spare report fails on a cluster that is not full, so it would
+       fail on any release that uses a spare.
+     - medium
+     - The report tells used spares from unused ones, keeps every rule for
+       the unused ones, fails on a used spare with an input still tied or
+       an output that drives nothing, and gives the reach to a cluster with
+       every kind unused as a figure.
+     - ``make mrev-spare-report`` and ``make mrev-spare-report-bad``
+   * - Z1
+     - The spare report passed a used spare whose output was moved onto a
+       net that another gate drives (two drivers on ``mrev1_config_read``,
+       ``output2261`` undriven).
+     - serious
+     - Every net of a used spare must have one driver, and a load.
+     - ``mrev-spare-report-bad``, shorted output case
+   * - Z2
+     - The spare report passed a used spare input on a net that nothing
+       drives.
+     - serious
+     - As Z1.
+     - ``mrev-spare-report-bad``, undriven input case
+   * - Z3
+     - After 1.4, 637 cells around the AHB-Lite slave are more than 15 um
+       from a cluster with every kind unused (worst 22.44 um at
+       ``eco_0516``), where the next revision is likely to be wired.
+     - minor
+     - Not a rule for 1.4. The report gives the figure, and the README
+       lists it as open.
+     - Spare report on 1.4
+   * - Z4
+     - The netlist copy for the proof kept a wired spare with an open
+       output. It also refuses a spare that uses an input on its tie net as
+       a constant.
+     - minor
+     - A wired spare with an open output now stops the copy. A used spare
+       with a tied input stays refused by the copy and by the report, and
+       a later fix that needs a constant input must change both rules.
+     - ``make mrev-strip-bad``
+   * - Z5
+     - The revision rule offered a NAND2 with an INV, which cannot OR in
+       ``mrev1_config_read``, and did not say that cluster 55 has no second
+       OR2.
+     - minor
+     - Corrected: an OR2 or a NOR2 with an INV, and revision 2 moves the
+       OR2 of revision 1.
+     - The plan
+   * - Z6
+     - The 17 nets are rerouted whole, and their wire grows from 127.6 to
+       207.0 um, while the plan timed only the two patched endpoints.
+     - minor
+     - The plan says so, and ``make mrev-paths`` reports the worst setup and
+       hold path through every patched net at SS and FF, on 1.3 and on
+       1.4. The OR of bit 8 could sit in cluster 54, between the mux and the
+       port buffer. Not adopted, since every path through the patch has
+       more than 1.3 ns of setup slack.
+     - ``make mrev-paths``, sign-off ``slack``
+   * - Z7
+     - Hold was given at FF only, and the new path from ``hsize[1]`` to the
+       error flop has the least margin at that endpoint (13.4 ps, against
+       22.6 ps before).
+     - minor
+     - SS hold added to the plan's table. The block's worst hold is 7.6 ps
+       elsewhere.
+     - ``make mrev-paths``, sign-off ``slack``
+   * - Z8
+     - From a clean checkout the patched bench would be 1.1's, which
+       expects ERROR on these reads.
+     - serious
+     - The testbench and model patches land with the RTL patch, and the
+       plan has a verification section.
+     - Sign-off ``bench`` on 1.4, CI
+   * - Z9
+     - The reason given for ``keep`` implying ``eco__0167_`` was loose.
+     - minor
+     - Restated: ``_047137_`` is 1.0's rule, ``eco__0167_`` is 0 only for a
+       word-sized, aligned read of ``CLIP_COUNT``, and ``keep`` is 0 for
+       every such read.
+     - Sign-off ``equiv`` and ``rtl`` on 1.4
+   * - Z10
+     - The mask list had not been made when the plan cited it, and M1 is
+       unchanged only because the new vias land inside the cells' pin
+       shapes.
+     - minor
+     - The list comes from ``make mrev-masks``.
+     - ``make mrev-masks``
+   * - Z11
+     - The layout scripts of 1.4, as those of 1.0 to 1.3, call the router's
+       own wiring check, which OpenROAD lacks.
+     - minor
+     - Not adopted for 1.4. The README lists it as open.
+     - 

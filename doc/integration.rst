@@ -358,6 +358,45 @@ The views of release 1.3 (``make spare-handoff``) have 1.0's names and lie
 in ``build/spare/views``, with the GDS in ``build/spare/final/belluno_cfr.gds``
 and the netlist with the spares in ``build/spare/final/belluno_cfr.v``.
 
+Release 1.4: metal revision 1
+-----------------------------
+
+Release 1.4 is metal revision 1 of the tape-out base: release 1.3 with a fix
+made in the metal layers alone. Its footprint, pins, pin order, base layers
+(every cell and fill cell in its place), clock trees and power straps on M8
+and M9 are 1.3's, which the sign-off command holds against 1.3's final
+layout, so it drops into the same slots and needs new masks for the
+layers M2 to M7 and V1 to V6 alone. Six
+spare gates of 1.3 are wired into the AHB-Lite slave and 17 nets are
+rerouted (document Release 1.4: metal revision 1).
+
+For software, two things change:
+
+* Every word-sized, aligned read completes with OKAY. A read of 0x02C to 0xFFF
+  or of the coefficient space 0x1000 to 0x1FFF returns 0 and changes nothing,
+  so a register dump of the whole window runs through. Writes there, writes
+  to read-only registers and transfers that are not word-sized and aligned
+  still get the two-cycle ERROR.
+* ``CONFIG`` bits 11:8 hold the metal revision: 0 on releases 1.0 to 1.3 and
+  the 1.2 GHz grade, 1 on release 1.4. ``CONFIG`` reads 0x0000011F.
+
+The 1.2 GHz grade has neither the fix nor spares.
+
+The mask list of release 1.4 comes from a layer-by-layer comparison of 1.3's
+and 1.4's GDS files, flattened from the top cell (``make mrev-masks``, run
+R1). Twelve masks change: M2 to M7 and the vias V1 to V6. Every other layer
+is equal, M1, V0, V7, V8, M8 and M9 and all the base layers among them (well,
+fin, gate, active, the select and Vt layers, the local interconnect and the
+cell boundary). M1 is unchanged because the new vias to the cells' pins land
+inside the pins' M1 shapes.
+
+The views of release 1.4 (``make mrev-handoff``) have 1.0's names and lie in
+``build/mrev/views``, with the GDS in ``build/mrev/final/belluno_cfr.gds``
+and the netlist in ``build/mrev/final/belluno_cfr.v``. The Liberty views,
+SPEF and netlist are written again from the fixed layout, and the top must
+take them again. The scan chains are 1.1's, since the fix uses no spare
+flop.
+
 Hand-off views
 --------------
 
@@ -436,8 +475,13 @@ synchronizer's first flop gives a time constant of 14.3 ps and an MTBF of
 about 10^16.0 years at 833 ps, for at most one release of ``rst_n`` a
 second (run M2). Both figures are estimates from the cell netlists without
 wire resistance.
-The 1.2 GHz grade of release 1.2 has no spare cells, so a late fix of the
-grade needs new masks for its cell layers.
+The 1.2 GHz grade of release 1.2 has no spare cells and not the fix of
+release 1.4, so a late fix of the grade needs new masks for its cell layers.
 
-Nothing else is open. The sign-off command passed every check for all four
+After release 1.4, clusters 45 and 55 by the AHB-Lite slave have no unused
+NAND2, NOR2 or OR2 left, so some cells there are up to 22.44 um from a
+cluster with every kind unused (document Release 1.4: metal revision 1,
+section Results).
+
+Nothing else is open. The sign-off command passed every check for all five
 releases, and none of its checks is pending.

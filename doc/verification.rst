@@ -279,6 +279,74 @@ synthesis after ``scripts/strip_spares.py`` has taken the spares off a
 copy, which it does only where their outputs are open and their inputs
 tied.
 
+Release 1.4
+-----------
+
+Release 1.4 is verified on its own patched copy of the sources (``make
+mrev-src``), which takes 1.1's copy and applies ``mrev/rtl.patch``,
+``mrev/model.patch`` and ``mrev/tb.patch``. The patched model adds the
+register map and bus responses of the document Release 1.4: metal revision 1
+(the response and, where it is fixed, the read value for an address, a
+direction and a size). Its 9 new unit tests check the register addresses and
+``CONFIG`` at revisions 0 and 1, OKAY for every aligned word read with no
+aliasing, the write rules, ERROR for every bad size and alignment at every
+address, and the table that the generator writes for the bench
+(``register_map.hex``, 3,748 transfers), which must equal the one on disk.
+
+The ``ahb`` and ``clip_count`` runs now expect OKAY and 0 where 1.1 expected
+ERROR for a word read of an unmapped or coefficient address (0x02C, 0x030,
+0x400, 0x1000, 0x1A44, 0x1FFC), and ``CONFIG`` 0x0000011F. The new run
+``register_map`` commits one set and writes other staging values, so that no
+two registers that a stray write could reach hold the same value, and then:
+
+* plays the model's table back to back: reads of every word from 0x000 to
+  0x1FFC, each register offset read at ten other bases right after the
+  register itself, writes to every unmapped word and to each read-only
+  register, and every other ``hsize`` (0, 1 and 3 to 7) and every ``haddr[1:0]`` on
+  reads and writes at register, unmapped and coefficient addresses, with
+  random write data on reads;
+* runs the bus cases: transfers in the cycle after an ERROR, unmapped and
+  register reads back to back in both orders, SEQ reads, IDLE, BUSY and
+  unselected transfers to unmapped addresses, reads held by another slave's
+  wait states (taken, and turned into IDLE), and an unmapped read followed by
+  a register write and its read;
+* compares every readable register with its expected value before and after
+  the table and the bus cases, and plays an impulse through profile 2 of
+  each SRAM, which the table's refused writes aim at, to show the
+  coefficients unchanged at the output.
+
+The run takes under a second in Verilator and in the simulator. It failed on
+1.1's RTL (4,347 errors, for example ``read of 024: read 0000001f, expected
+0000011f``), and on a copy of 1.4's RTL whose data-phase valid follows the
+new rule (1,245 errors, for example ``read of 044: read 00004d2c, expected
+00000000``, which is ``THRESH1``). 22 mutants made by hand on the three changed
+lines (the error rule, the error flop and the ``CONFIG`` value) each failed
+``register_map`` and ``ahb`` in the simulator; they were not run in
+Verilator, and the script that made them is not kept.
+
+The sign-off command's checks on 1.4 (run R2) gave 100% of 612 lines and 189
+branches, and caught 26 of 30 mutants over all modules and 18 of 20 in
+control logic. The survivors are 1.1's, and none of the 50 drawn mutants lies
+in the lines that 1.4 changes. The rtl check rests 215 of 31,664 compare
+points, all in the clipper, on 20,000 random cycles. Not covered by the
+testbench: the coefficient check at the output covers profile 2 of each SRAM
+only, ``CLIP_COUNT`` is 0 throughout ``register_map`` (a read next to a
+non-zero count is covered only by ``clip_count``'s read of 0x02C), read data
+during ERROR cycles is not checked, since the specification does not fix it,
+and an unmapped read in the first cycle after a fabric reset is not run. The
+table's agreement with the model is partly circular, since the generator
+takes it from the model; the unit tests check the model against the
+specification's values.
+
+Release 1.4's own checks run with ``make mrev-checks``: those of 1.3 on the
+fixed layout, the spare report, which now tells used spares from unused ones
+(see the document Release 1.4: metal revision 1) and has five new bad cases
+in ``make mrev-spare-report-bad``, the netlist copy for the proof, which
+keeps wired spares and stops on one with an open output (``make
+mrev-strip-bad``), the stage's guard (``make mrev-guard-bad``), the SRAM
+places against 1.3's, the paths and wire of the patched nets, and the mask
+list with its bad case (``make mrev-masks-bad``).
+
 Checks of our own
 -----------------
 

@@ -339,6 +339,31 @@ as do H1 and H3.
      - 0
      - 57,171, 57,657, 59,909, 58,806
      - 8,865, 8,935, 9,142, 9,104
+   * - R1
+     - the metal-fix stage of 6d7dba8 on F8's build of 1.3, before its
+       held-wiring procedure was shared with the spare stage (the DEF
+       rebuilt byte for byte since)
+     - 17 nets routed with every other wire held, 0 violations; sign-off
+       without the bench passed 24 checks, ``goals`` missing the bench's
+       figures
+     - +31.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 58,806
+     - 9,104.3
+   * - R2
+     - R1's layout with the testbench and model patches of e83b413
+     - SIGNOFF PASS (29 checks, --record), own checks pass after the
+       floorplan check's fill fix (c604422)
+     - +31.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 58,806
+     - 9,104.3
 
 Records
 -------
@@ -377,3 +402,5 @@ Records
    t2-spare-first-signoff
    t3-spare-signoff
    f8-release-1.3
+   r1-metal-fix-first-try
+   r2-metal-fix-signoff
