@@ -149,3 +149,31 @@ mrev-strip-bad: $(MREV_FINAL_DIR)/belluno_cfr.v scripts/strip_spares.py
 		$(MREV_BUILD)/equiv/bad/stripped.v > $(MREV_BUILD)/equiv/bad/strip.log 2>&1
 	grep -qx "strip_spares: spare_c45_or2_0 is wired in, but its output is open" $(MREV_BUILD)/equiv/bad/strip.log
 	@echo "mrev-strip-bad: the netlist copy stopped on a wired spare with an open output"
+
+# Hand-made mutants of the lines that 1.4 changes
+# Each edit must change exactly one line of the patched slave and make the
+# register_map or the ahb run fail in the simulator; the unedited copy must pass.
+MREV_MUTANTS := tests/cases/mrev_mutants/mutants.tsv
+MREV_MUTANT_DIR := $(MREV_BUILD)/mutants
+
+.PHONY: mrev-mutants
+mrev-mutants: $(MREV_APPLIED) tests/cases/mrev_mutants/mutants.tsv
+	rm -rf $(MREV_MUTANT_DIR)
+	mkdir -p $(MREV_MUTANT_DIR)
+	number=0; survivors=0; \
+	while IFS=$$'\t' read -r name edit; do \
+		case "$$name" in ''|'#'*) continue ;; esac; \
+		dir=$(MREV_MUTANT_DIR)/$$number; mkdir -p $$dir/rtl; \
+		cp $(MREV_SRC)/rtl/*.sv $$dir/rtl/; \
+		sed -i "$$edit" $$dir/rtl/cfr_ahb_regs.sv; \
+		changed=$$(diff $(MREV_SRC)/rtl/cfr_ahb_regs.sv $$dir/rtl/cfr_ahb_regs.sv | grep -c '^>'); \
+		if $(MAKE) --no-print-directory SIM_BUILD=$$dir RTL_FILES="$$(ls $$dir/rtl/*.sv | tr '\n' ' ')" \
+			BENCH_FILES="$(BENCH_MODELS) $(MREV_SRC)/tb/cfr_tb.sv" BENCH_TESTS="register_map ahb" \
+			bench-sim > $$dir/bench.log 2>&1; then verdict=passes; else verdict=fails; fi; \
+		if [ "$$name" = none ]; then expected=passes; lines=0; else expected=fails; lines=1; fi; \
+		printf "%-36s lines changed %s, bench %s\n" "$$name" $$changed $$verdict; \
+		if [ $$changed != $$lines ] || [ $$verdict != $$expected ]; then survivors=$$((survivors + 1)); fi; \
+		number=$$((number + 1)); \
+	done < $(MREV_MUTANTS); \
+	[ $$number -gt 1 ] && [ $$survivors = 0 ] || { echo "mrev-mutants: $$survivors of $$number cases not as expected"; exit 1; }
+	@echo "mrev-mutants: every mutant of the changed lines fails the bench, and the unedited copy passes"
