@@ -192,7 +192,9 @@ value before and after, and four impulse segments through profile 2 show
 that no refused write and no read changed a coefficient.
 
 The run failed on 1.1's RTL and on a copy of 1.4's RTL whose data-phase valid
-follows the new rule, so that 0x1004 reads ``THRESH1``. The final netlist is
+follows the new rule, so that 0x1004 reads ``THRESH1``, and ``make
+mrev-mutants`` shows it and ``ahb`` failing on each of 22 one-line mutants of
+the changed lines. The final netlist is
 proved against the synthesis of 1.4's RTL (``make mrev-equiv``), and the
 sign-off command's ``equiv``, ``rtl`` and ``gatesim`` checks compare it with
 the RTL and run the bench on it.

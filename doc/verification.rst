@@ -319,10 +319,11 @@ The run takes under a second in Verilator and in the simulator. It failed on
 1.1's RTL (4,347 errors, for example ``read of 024: read 0000001f, expected
 0000011f``), and on a copy of 1.4's RTL whose data-phase valid follows the
 new rule (1,245 errors, for example ``read of 044: read 00004d2c, expected
-00000000``, which is ``THRESH1``). 22 mutants made by hand on the three changed
-lines (the error rule, the error flop and the ``CONFIG`` value) each failed
-``register_map`` and ``ahb`` in the simulator; they were not run in
-Verilator, and the script that made them is not kept.
+00000000``, which is ``THRESH1``). ``make mrev-mutants`` makes 22 mutants
+by hand on the three changed lines (the error rule, the error flop, the
+``CONFIG`` value) and on the data-phase valid, and each fails ``register_map``
+or ``ahb`` in the simulator, in about two minutes; they are not run in
+Verilator.
 
 The sign-off command's checks on 1.4 (run R2) gave 100% of 612 lines and 189
 branches, and caught 26 of 30 mutants over all modules and 18 of 20 in
