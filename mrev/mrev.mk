@@ -51,6 +51,7 @@ mrev-layout: $(MREV_DB)
 $(MREV_DB): private THREADS = $(ROUTE_THREADS)
 $(MREV_DB): $(MREV_START_DIR)/belluno_cfr.def $(MREV_SCRIPTS)
 	rm -rf $(MREV_BUILD)/fix $(MREV_BUILD)/eco
+	mkdir -p $(MREV_BUILD)
 	$(MREV_ENV) $(PNR) mrev/metal_fix.tcl 2>&1 | tee $(MREV_BUILD)/metal_fix.log
 	$(PYTHON) spare/splice_routes.py --placed $(MREV_BUILD)/fix/patched.def \
 		--routed $(MREV_BUILD)/fix/routed.def --nets $(MREV_BUILD)/fix/changed_nets.txt \
