@@ -209,8 +209,10 @@ Results
 -------
 
 The stage routed the patch at its first try (run R1), and release 1.4 passed
-sign-off on that layout (run R2, SIGNOFF PASS, 29 checks). Release 1.3's
-figures come from run F8.
+sign-off on that layout (run R2, SIGNOFF PASS, 29 checks). Run F9 rebuilt
+the same DEF from 1.3's layout of a clean build and passed sign-off with the
+same figures and its record (30 checks). Release 1.3's figures come from run
+F8.
 
 .. list-table:: Release 1.3 (run F8) against release 1.4 (run R2)
    :header-rows: 1

@@ -364,6 +364,19 @@ as do H1 and H3.
      - 0
      - 58,806
      - 9,104.3
+   * - F9
+     - bfdcb78, clean checkout and empty build; 1.4 then at fd28d9a in the
+       same build
+     - releases 1.0 to 1.3, SIGNOFF PASS; 1.4 stopped on its missing log
+       folder, and after the fix SIGNOFF PASS (30 checks) with the same DEF
+       as R1
+     - +31.8, +31.8, +30.6, +31.8, +31.8
+     - 0
+     - +9.8, +7.7, +11.6, +7.7, +7.6
+     - 0
+     - 0
+     - 57,171, 57,657, 59,909, 58,806, 58,806
+     - 8,865, 8,935, 9,142, 9,104, 9,104
 
 Records
 -------
@@ -404,3 +417,4 @@ Records
    f8-release-1.3
    r1-metal-fix-first-try
    r2-metal-fix-signoff
+   f9-release-1.4
