@@ -384,7 +384,7 @@ The 1.2 GHz grade has neither the fix nor spares.
 
 The mask list of release 1.4 comes from a layer-by-layer comparison of 1.3's
 and 1.4's GDS files, flattened from the top cell (``make mrev-masks``, run
-R1). Twelve masks change: M2 to M7 and the vias V1 to V6. Every other layer
+R1 at 6d7dba8, repeated by run F9 at fd28d9a). Twelve masks change: M2 to M7 and the vias V1 to V6. Every other layer
 is equal, M1, V0, V7, V8, M8 and M9 and all the base layers among them (well,
 fin, gate, active, the select and Vt layers, the local interconnect and the
 cell boundary). M1 is unchanged because the new vias to the cells' pins land
