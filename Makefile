@@ -70,6 +70,9 @@ include mrev/mrev.mk
 include mrev/spare_report.mk
 include mrev/masks.mk
 
+# Release 1.5, the compact derivative of release 1.4
+include compact/compact.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
