@@ -20,6 +20,7 @@ CLOCK_CHAINS = range(1, 8)
 EAST_FACING = {"FN", "S"}
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"},
                "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+EDGE_AXIS = {"west": 1, "east": 1, "north": 0, "south": 0}
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
@@ -127,13 +128,25 @@ def driver_source(net, design, index, depth=0, inverted=False):
     return None
 
 
-def check_outline(report, design, sizes, area):
+def die_area_goal(limits):
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal
+    return None
+
+
+def check_outline(report, design, sizes, area, start_utilization, area_goal=None):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_width / die_height
     report.check(die_width > die_height and abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f} "
                  f"(target {ASPECT} east-west, within {100 * ASPECT_TOLERANCE:.1f}%)")
+    if area_goal:
+        die_area = die_width * die_height
+        most = area_goal.get("max")
+        report.check(most is not None and die_area <= most,
+                     f"die area {die_area:.1f} um2 (goal at most {most})")
 
     rows = design["rows"]
     heights = sorted({round(r[1], 4) for r in rows})
@@ -144,14 +157,14 @@ def check_outline(report, design, sizes, area):
     macros = sum(1 for value in design["components"].values() if value[0] == MACRO)
     used = area["scan_counted_area_um2"] + macros * sizes[MACRO][0] * sizes[MACRO][1]
     utilization = 100 * used / (width * height)
-    low, high = START_UTILIZATION
+    low, high = start_utilization
     report.check(low <= utilization <= high,
                  f"core {width:.3f} x {height:.3f} um starts at {utilization:.2f}% with "
                  f"scan flops and SRAMs (target {low} to {high})")
     return core
 
 
-def check_utilization(report, design, sizes, core):
+def check_utilization(report, design, sizes, core, placed_max):
     # Fill is left out: a metal fix starts from a filled layout.
     area = 0.0
     for master, *_ in design["components"].values():
@@ -159,8 +172,8 @@ def check_utilization(report, design, sizes, core):
             area += sizes[master][0] * sizes[master][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * area / core_area
-    report.check(utilization <= PLACED_UTILIZATION_MAX,
-                 f"placed utilization {utilization:.1f}% (at most {PLACED_UTILIZATION_MAX})")
+    report.check(utilization <= placed_max,
+                 f"placed utilization {utilization:.1f}% (at most {placed_max})")
     unplaced = [name for name, value in design["components"].items() if value[3] == "unplaced"]
     report.check(not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
 
@@ -260,6 +273,30 @@ def check_pins(report, design, core, top_layer):
                          f"{OBS_BAND} um around the core middle {middle_x:.1f}")
 
 
+def edge_orders(design):
+    orders = {edge: [] for edge in EDGE_AXIS}
+    for name, (_, point) in design["pins"].items():
+        if point is not None:
+            edge = side_of(point, design["die"])
+            orders[edge].append((point[EDGE_AXIS[edge]], name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in orders.items()}
+
+
+def check_pin_order(report, design, reference):
+    mine, theirs = edge_orders(design), edge_orders(reference)
+    for edge in EDGE_AXIS:
+        elsewhere = sorted(set(mine[edge]) ^ set(theirs[edge]))
+        shared = set(mine[edge]) & set(theirs[edge])
+        order = [name for name in mine[edge] if name in shared]
+        expected = [name for name in theirs[edge] if name in shared]
+        first = next(((name, wanted) for name, wanted in zip(order, expected) if name != wanted), None)
+        text = f"{edge} edge: {len(mine[edge])} pins"
+        text += (" in the reference's order" if first is None else
+                 f", {first[0]} first out of the reference's order (the reference has {first[1]} there)")
+        report.check(first is None and not elsewhere,
+                     f"{text}, {len(elsewhere)} on this edge in only one of the two {elsewhere[:3]}")
+
+
 def read_chains(path):
     chains = {}
     with open(path) as handle:
@@ -344,21 +381,41 @@ def main():
     parser.add_argument("--area", required=True,
                         help="synthesis figures, with the cell area counted with scan flops")
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--limits", default="signoff/belluno_cfr.limits.toml")
+    parser.add_argument("--limits",
+                        help="locked limits (the block's by default). A die_area_um2 goal is "
+                             "checked only in a file named here")
     parser.add_argument("--spares", help="pattern of the names of spare flops, which no chain holds")
+    parser.add_argument("--start-utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=START_UTILIZATION,
+                        help="band in percent for the synthesized cells, flops counted as scan flops, "
+                             "and the SRAMs over the core. It is the outline's sizing basis with 0.2 "
+                             "either side, enough for rounding the core to rows and sites (53.8 to "
+                             "54.2 around the block's 54%%)")
+    parser.add_argument("--placed-max", type=float, default=PLACED_UTILIZATION_MAX, metavar="PCT",
+                        help="highest placed utilization in percent, fill left out. The block's "
+                             "layouts routed without violations at up to 60.8%% (release 1.2, final "
+                             "layout), about 3 points above their placed figure. 70 is the block's "
+                             "bar and lies above anything routed so far")
+    parser.add_argument("--pin-order", metavar="DEF",
+                        help="layout whose pin edges and order along each edge must be kept")
     args = parser.parse_args()
 
     report = Report()
-    limits = tomllib.loads(Path(args.limits).read_text())
+    # The block's own file holds a die area goal too, so the goal is checked only when a
+    # file is named, to leave the output of the existing calls unchanged.
+    limits = tomllib.loads(Path(args.limits or "signoff/belluno_cfr.limits.toml").read_text())
+    area_goal = die_area_goal(limits) if args.limits else None
     sizes, grid = read_lefs(args.lef)
     design = parse_def(args.def_file)
     area = json.loads(Path(args.area).read_text())
 
     top_layer = check_layers(report, args.flow, limits)
-    core = check_outline(report, design, sizes, area)
-    check_utilization(report, design, sizes, core)
+    core = check_outline(report, design, sizes, area, args.start_utilization, area_goal)
+    check_utilization(report, design, sizes, core, args.placed_max)
     check_macros(report, design, sizes, grid, core)
     check_pins(report, design, core, top_layer)
+    if args.pin_order:
+        check_pin_order(report, design, parse_def(args.pin_order))
     check_scan(report, design, read_chains(args.chains), args.spares)
 
     print(f"{report.failures} failed" if report.failures else "all passed")
