@@ -20,6 +20,10 @@ LISTED_OUT_OF_REACH = 10
 REPORTED_OUT_OF_REACH = 200
 LISTED_PINS = 3
 CHUNK = 4096
+SLAVE_PORTS = re.compile(r"hrdata(\[\d+\])?|hreadyout|hresp")
+SCAN_PINS = {"SI", "SE"}
+CLOCK_GATE = re.compile(r"ICG")
+FIX_ITEM = re.compile(r"([a-z0-9]+):(\d+)")
 
 
 class InputError(Exception):
@@ -49,7 +53,7 @@ def read_text(path, what):
 
 
 def read_lefs(paths):
-    sizes, pins = {}, {}
+    sizes, pins, classes = {}, {}, {}
     for path in paths:
         macro = pin = None
         found = 0
@@ -65,6 +69,8 @@ def read_lefs(paths):
                 continue
             elif words[0] == "SIZE" and pin is None and len(words) >= 4:
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                classes[macro] = " ".join(words[1:]).rstrip(";").strip()
             elif words[0] == "PIN" and len(words) >= 2:
                 pin = words[1]
                 pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
@@ -79,7 +85,7 @@ def read_lefs(paths):
                     macro = pin = None
         if not found:
             raise InputError(f"no MACRO in the LEF {path}")
-    return sizes, pins
+    return sizes, pins, classes
 
 
 def read_kinds(path):
@@ -256,6 +262,113 @@ def reach_figures(nearest, nearest_cluster, cell_names, cluster_names):
     return worst, f"{np.percentile(finite, 99, method='inverted_cdf'):.2f} um"
 
 
+# Slave cells and a fix taken from the spares
+
+def pattern_option(text):
+    try:
+        return re.compile(text)
+    except re.error as error:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a regular expression: {error}")
+
+
+def fix_option(text):
+    fix = []
+    for item in text.split(","):
+        match = FIX_ITEM.fullmatch(item.strip())
+        if not match or int(match.group(2)) < 1:
+            raise argparse.ArgumentTypeError(f"{item!r} is not KIND:COUNT with a count of at least 1")
+        fix.append((match.group(1), int(match.group(2))))
+    return fix
+
+
+def cell_roles(components, lef_pins, lef_classes):
+    roles = {}
+    for name, (cell, place) in components.items():
+        kind = lef_classes.get(cell, "")
+        if kind.startswith("BLOCK"):
+            roles[name] = "macro"
+        elif kind.startswith("CORE TIE"):
+            roles[name] = "tie"
+        elif any(view["use"] == "CLOCK" for view in lef_pins.get(cell, {}).values()):
+            roles[name] = "clock gate" if CLOCK_GATE.match(cell) else "register"
+        else:
+            roles[name] = "logic"
+    return roles
+
+
+def fan_in(start_nets, drivers, inputs, passes):
+    reached = set()
+    seen = set(start_nets)
+    pending = list(seen)
+    while pending:
+        for instance in drivers.get(pending.pop(), ()):
+            if instance in reached or not passes(instance):
+                continue
+            reached.add(instance)
+            for pin, net in inputs.get(instance, ()):
+                if net not in seen:
+                    seen.add(net)
+                    pending.append(net)
+    return reached
+
+
+def slave_cells(pattern, components, ports, port_directions, nets, pin_net, lef_pins, lef_classes, spares):
+    roles = cell_roles(components, lef_pins, lef_classes)
+    drivers, inputs = {}, {}
+    for (instance, pin), net in pin_net.items():
+        view = lef_pins.get(components[instance][0], {}).get(pin)
+        if view is None:
+            continue
+        if view["direction"] in ("OUTPUT", "INOUT"):
+            drivers.setdefault(net, []).append(instance)
+        if view["direction"] in ("INPUT", "INOUT"):
+            inputs.setdefault(instance, []).append((pin, net))
+
+    # Clock trees: the plain cells in the fan-in of any clock pin
+    clock_nets = [net for (instance, pin), net in pin_net.items()
+                  if lef_pins.get(components[instance][0], {}).get(pin, {}).get("use") == "CLOCK"]
+    clock_tree = fan_in(clock_nets, drivers, inputs, lambda instance: roles[instance] == "logic")
+
+    # Registers by name, then their data-side cones and those of the slave's outputs
+    # Used spares are passed through so that the logic behind them is found,
+    # but they are not slave cells.
+    registers = sorted(name for name, role in roles.items()
+                       if role == "register" and name not in spares and pattern.search(unescape(name)))
+    starts = [net for name in registers for pin, net in inputs.get(name, ())
+              if pin not in SCAN_PINS and lef_pins[components[name][0]][pin]["use"] != "CLOCK"]
+    outputs = sorted(port for port in ports
+                     if SLAVE_PORTS.fullmatch(unescape(port)) and port_directions.get(port) == "OUTPUT")
+    starts += [ports[port] for port in outputs]
+    cone = fan_in(starts, drivers, inputs,
+                  lambda instance: roles[instance] == "logic" and instance not in clock_tree)
+    logic = sorted(name for name in cone if name not in spares)
+    return registers, logic, outputs
+
+
+def take_fix(fix, centre, rows, used, counted_kinds, copy_centre):
+    def distance(members):
+        reach = [min(abs(x - centre[0]) + abs(y - centre[1]) for x, y in map(copy_centre, members[kind]))
+                 for kind in counted_kinds if members.get(kind)]
+        return max(reach, default=np.inf)
+
+    order = sorted(rows, key=lambda row: (distance(row[5]), int(row[0][7:])))
+    taken, missing = [], []
+    spent = set(used)
+    for kind, count in fix:
+        for copy in range(count):
+            for row in order:
+                free = sorted((name for name in row[5].get(kind, []) if name not in spent),
+                              key=lambda name: int(SPARE.fullmatch(name).group(3)))
+                if free:
+                    spent.add(free[0])
+                    taken.append((kind, free[0], row[0], distance(row[5])))
+                    break
+            else:
+                missing.append((kind, count - copy, count))
+                break
+    return taken, missing, spent
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -264,11 +377,17 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--reach", type=float, default=15.0, help="largest distance to a full cluster in um")
+    parser.add_argument("--slave", type=pattern_option, metavar="PATTERN",
+                        help="regular expression searched in the register names, DEF escapes removed")
+    parser.add_argument("--fix", type=fix_option, default=[], metavar="KIND:COUNT[,KIND:COUNT...]",
+                        help="spares that a fix takes from the clusters nearest the slave")
     args = parser.parse_args()
+    if args.fix and args.slave is None:
+        parser.error("--fix needs --slave")
 
     faults = Faults()
     try:
-        sizes, lef_pins = read_lefs(args.lefs)
+        sizes, lef_pins, lef_classes = read_lefs(args.lefs)
         kinds = read_kinds(args.kinds)
         chain_flops = read_chains(args.chains)
         scale, components, ports, port_directions, nets = read_def(args.def_path)
@@ -521,6 +640,72 @@ def main():
     unused_worst, unused_99 = reach_figures(unused_nearest, unused_cluster, cell_names, unused_full)
     unused_beyond = int(np.count_nonzero(unused_nearest > args.reach))
 
+    # Slave reach after a fix, a rule
+    slave_lines, slave_listed = [], []
+    if args.slave is not None:
+        registers, logic, outputs = slave_cells(args.slave, components, ports, port_directions, nets, pin_net,
+                                                lef_pins, lef_classes, spares)
+        index_of = {name: index for index, name in enumerate(cell_names)}
+        slave_index = np.array([index_of[name] for name in registers + logic if name in index_of], dtype=int)
+        slave_lines.append(f"slave cells: {len(slave_index)} ({len(registers)} registers matching "
+                           f"{args.slave.pattern}, {len(logic)} cells in the cones of their data inputs "
+                           f"and of {len(outputs)} output ports)")
+        if not outputs:
+            faults.add("slave: no output port hrdata*, hreadyout or hresp")
+        if not registers:
+            faults.add(f"slave: no register matches {args.slave.pattern}, so the slave's reach is not judged")
+        elif not len(slave_index):
+            faults.add("slave: no placed slave cell, so the slave's reach is not judged")
+        else:
+            centre = centres[slave_index].mean(axis=0)
+            slave_lines.append(f"slave centre: ({centre[0]:.2f}, {centre[1]:.2f}) um")
+            fix_kinds = [kind for kind in counted_kinds if kind != "tie"]
+            for kind in sorted({kind for kind, count in args.fix if kind not in fix_kinds}):
+                faults.add(f"fix: {kind} is not a spare kind of the kinds table")
+            fix = [(kind, count) for kind, count in args.fix if kind in fix_kinds]
+            taken, missing, spent = take_fix(fix, centre, rows, used, counted_kinds, copy_centre)
+            asked = ",".join(f"{kind}:{count}" for kind, count in args.fix) or "none"
+            slave_lines.append(f"fix: {asked}, {len(taken)} spares taken")
+            slave_lines += [f"  {kind} {name} from {cluster}, {distance:.2f} um from the slave centre"
+                            for kind, name, cluster, distance in taken]
+            for kind, short, count in missing:
+                faults.add(f"fix: {short} of the {count} {kind} spares asked for are left unused in no cluster")
+
+            left = {row[0]: {kind: [name for name in row[5].get(kind, []) if name not in spent]
+                             for kind in counted_kinds} for row in rows}
+            left_full = [cluster for cluster in left
+                         if all(len(left[cluster][kind]) >= count for kind, count, extra in counted)]
+            slave_nearest, slave_cluster = reach_to(
+                centres[slave_index],
+                [{kind: [copy_centre(name) for name in left[cluster][kind]] for kind in counted_kinds}
+                 for cluster in left_full], counted_kinds)
+            slave_names = [cell_names[index] for index in slave_index]
+            slave_worst, slave_99 = reach_figures(slave_nearest, slave_cluster, slave_names, left_full)
+            slave_beyond = np.flatnonzero(~(slave_nearest <= args.reach))
+            slave_beyond = slave_beyond[np.argsort(-slave_nearest[slave_beyond], kind="stable")]
+            slave_lines += [f"clusters with every kind unused after the fix: {len(left_full)}",
+                            f"worst distance from a slave cell to such a cluster: {slave_worst}",
+                            f"99th percentile: {slave_99}",
+                            f"slave cells beyond the reach of such a cluster: {len(slave_beyond)} "
+                            f"of {len(slave_index)}, limit {args.reach:g} um"]
+            if left_full and np.isfinite(slave_nearest).all():
+                serving = np.bincount(slave_cluster, minlength=len(left_full))
+                slave_lines.append("nearest such cluster of the slave cells: " + ", ".join(
+                    f"{left_full[index]} ({serving[index]})" for index in np.argsort(-serving, kind="stable")
+                    if serving[index]))
+            for index in slave_beyond:
+                x, y = centres[slave_index[index]]
+                where = (f"{slave_nearest[index]:.2f} um from {left_full[slave_cluster[index]]}"
+                         if np.isfinite(slave_nearest[index]) else "no cluster with every kind unused")
+                slave_listed.append(f"cell {slave_names[index]} at ({x:.2f}, {y:.2f}) um: {where}")
+            if not left_full:
+                faults.add("slave reach after the fix: no cluster with every kind unused is left")
+            elif len(slave_beyond):
+                worst = slave_beyond[0]
+                faults.add(f"slave reach after the fix: {len(slave_beyond)} of {len(slave_index)} slave cells "
+                           f"have no cluster with every kind unused within {args.reach:g} um "
+                           f"(worst {slave_nearest[worst]:.2f} um, cell {slave_names[worst]})")
+
     # Report
     lines = [f"Spare cells of {args.def_path}", ""]
     header = "\t".join(kind for kind, count, extra in counted)
@@ -557,6 +742,10 @@ def main():
               f"worst distance to such a cluster: {unused_worst}",
               f"99th percentile: {unused_99}",
               f"cells beyond the reach of such a cluster: {unused_beyond}"]
+    if slave_lines:
+        lines += [""] + slave_lines + [f"  {text}" for text in slave_listed[:REPORTED_OUT_OF_REACH]]
+        if len(slave_listed) > REPORTED_OUT_OF_REACH:
+            lines.append(f"  and {len(slave_listed) - REPORTED_OUT_OF_REACH} more")
 
     lines += ["", f"used spares: {len(used)}"]
     if used:
@@ -582,6 +771,8 @@ def main():
     print(f"used spares: {len(used)} of {spare_count}")
     print(f"reach to the {len(unused_full)} clusters with every kind unused: worst {unused_worst}, "
           f"99th percentile {unused_99}")
+    for text in slave_lines:
+        print(text)
     if faults.lines:
         print(f"SPARE CELLS FAIL  {len(faults.lines)} fault{'s' if len(faults.lines) > 1 else ''}")
         return 1

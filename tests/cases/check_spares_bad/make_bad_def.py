@@ -191,8 +191,8 @@ parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--out", required=True)
 group = parser.add_mutually_exclusive_group(required=True)
 group.add_argument("--float-pin", nargs=2, metavar=("INSTANCE", "PIN"))
-group.add_argument("--remove-cluster", nargs="?", const="middle", metavar="CLUSTER",
-                   help="cluster to take away, by default the one nearest the middle of the core")
+group.add_argument("--remove-cluster", nargs="*", metavar="CLUSTER",
+                   help="clusters to take away (spare_cNN or cNN), by default the one nearest the middle of the core")
 group.add_argument("--patch", metavar="TABLE", help="pins to move: instance, pin, old net, new net (- for none)")
 group.add_argument("--move", nargs=4, action="append", metavar=("INSTANCE", "PIN", "OLD", "NEW"),
                    help="one pin to move, as a line of a patch table; may be repeated")
@@ -214,7 +214,15 @@ elif args.tie_input:
 elif args.open_output:
     text = open_output(text, *args.open_output)
 else:
-    cluster = middle_cluster(text) if args.remove_cluster == "middle" else args.remove_cluster
-    text = remove_cluster(text, cluster)
+    clusters = []
+    for name in args.remove_cluster or [middle_cluster(text)]:
+        match = re.fullmatch(r"(?:spare_)?c(\d+)", name)
+        if not match:
+            fail(f"{name} is not a cluster name like spare_c45 or c45")
+        clusters.append(f"spare_c{match.group(1)}")
+    if len(set(clusters)) != len(clusters):
+        fail(f"a cluster is named twice in {' '.join(clusters)}")
+    for cluster in clusters:
+        text = remove_cluster(text, cluster)
 with open(args.out, "w") as out:
     out.write(text)
