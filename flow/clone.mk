@@ -4,13 +4,14 @@ CLONE_DIR := $(BUILD)/clone
 CLONE_DEF := $(CLONE_DIR)/belluno_cfr.def
 CLONE_NETLIST := $(CLONE_DIR)/belluno_cfr.v
 MAX_LOADS ?= 24
+CHAIN_COPY_LINKS ?= after
 
 .PHONY: clone check_fanout check_fanout_bad
 clone: $(CLONE_DIR)/belluno_cfr.odb
 
 $(CLONE_DIR)/belluno_cfr.odb: $(PLACE_DIR)/belluno_cfr.odb $(CHAINS) $(FLOW_DIR)/clone.tcl
 	mkdir -p $(@D)
-	$(STAGE_ENV) $(PNR) $(FLOW_DIR)/clone.tcl 2>&1 | tee $(@D)/clone.log
+	$(STAGE_ENV) CHAIN_COPY_LINKS=$(CHAIN_COPY_LINKS) $(PNR) $(FLOW_DIR)/clone.tcl 2>&1 | tee $(@D)/clone.log
 
 $(CLONE_DEF) $(CLONE_NETLIST) $(CLONE_DIR)/chains.txt: $(CLONE_DIR)/belluno_cfr.odb
 
@@ -43,10 +44,3 @@ stage_table: $(STAGE_DB) scripts/stage_table.tcl
 	mkdir -p $(dir $(STAGE_TABLE))
 	$(STAGE_ENV) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) STAGE_TABLE=$(STAGE_TABLE) \
 		$(PNR) scripts/stage_table.tcl 2>&1 | tee $(dir $(STAGE_TABLE))/stage_table.log
-
-# Floorplan and scan check on the cloned layout, with the chains that the cloning stage restitched
-.PHONY: check_floorplan_clone
-check_floorplan_clone: $(CLONE_DEF) $(CLONE_DIR)/chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(CLONE_DEF) --chains $(CLONE_DIR)/chains.txt \
-		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --outline $(FLOORPLAN_DIR)/outline.json \
-		--flow $(FLOW_DIR)

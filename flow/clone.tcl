@@ -320,6 +320,40 @@ proc clone_register {register} {
     return [list [llength $leaves] $names]
 }
 
+# Scan links of the copies
+# By default each copy follows its original in the chain. With nearest, a
+# copy goes where it adds the least scan wire, since copies stand up to
+# tens of um from their originals.
+set copy_links [expr {[info exists ::env(CHAIN_COPY_LINKS)] ? $::env(CHAIN_COPY_LINKS) : "after"}]
+
+proc flop_point {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc link_length {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The first flop of a chain keeps its place behind the scan input port.
+proc insert_nearest {flops copy} {
+    set point [flop_point $copy]
+    set previous [flop_point [lindex $flops 0]]
+    set count [llength $flops]
+    set best_index $count
+    set best_cost [link_length [flop_point [lindex $flops end]] $point]
+    for {set index 1} {$index < $count} {incr index} {
+        set next [flop_point [lindex $flops $index]]
+        set cost [expr {[link_length $previous $point] + [link_length $point $next] - [link_length $previous $next]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_index $index
+        }
+        set previous $next
+    }
+    linsert $flops $best_index $copy
+}
+
 # Cloning
 # A copy loads from the same net as its original, so the register before it can
 # gain loads in turn. Passes go on until no register is over the limit.
@@ -361,8 +395,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         dict set cloned $name [list $loads $copies $slack]
         lassign [dict get $chain_of $name] chain clock
         set flops [dict get $chains $chain]
-        set position [lsearch -exact $flops $name]
-        dict set chains $chain [linsert $flops $position+1 {*}$copies]
+        if {$copy_links eq "nearest"} {
+            foreach copy $copies {
+                set flops [insert_nearest $flops $copy]
+            }
+        } else {
+            set position [lsearch -exact $flops $name]
+            set flops [linsert $flops $position+1 {*}$copies]
+        }
+        dict set chains $chain $flops
         foreach copy $copies {
             dict set chain_of $copy [list $chain $clock]
         }

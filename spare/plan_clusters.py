@@ -246,6 +246,20 @@ def lattice(rows, macros, row_pitch, anchor_pitch, x_offset, y_offset, clearance
     return sorted(anchors, key=lambda anchor: (anchor[1], anchor[0]))
 
 
+def channel_anchors(rows, macros, clearance):
+    """Anchors on the middle of the keep-out edge of each SRAM that faces the core's middle."""
+    core_y0 = min(y for y, x, count, orient in rows)
+    core_y1 = max(y for y, x, count, orient in rows) + ROW_HEIGHT
+    anchors = []
+    for x0, y0, x1, y1 in macros:
+        middle_x = round((x0 + x1) / 2)
+        if y0 - core_y0 < core_y1 - y1:
+            anchors.append((middle_x, round(y1 + clearance)))
+        else:
+            anchors.append((middle_x, round(y0 - clearance)))
+    return anchors
+
+
 def find_place(free, width, target_x, target_y, reach_x, reach_rows, blocked=(), fits=None):
     """Nearest run of free sites that holds the width, by Manhattan distance of centres."""
     sites = -(-width // SITE)
@@ -278,6 +292,10 @@ def main():
     parser.add_argument("--offset", type=float, nargs=2, default=(0.0, 0.0))
     parser.add_argument("--macro-clearance", type=float, required=True)
     parser.add_argument("--control-box", type=float, nargs=4, required=True)
+    parser.add_argument("--wide-search", type=float, nargs=2, metavar=("UM", "ROWS"),
+                        help="a wider search for a spare that finds no free place within 6 um and 24 rows")
+    parser.add_argument("--channel-anchors", action="store_true",
+                        help="one more anchor at the middle of each SRAM keep-out's edge that faces the channel")
     parser.add_argument("--blocked", help="instance, x and y of places where a spare's pins could not be reached")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -307,6 +325,9 @@ def main():
         out.write("# cluster\tinstance\tcell\tx\ty\torient\tanchor x\tanchor y\tcontrol\n")
         anchors = lattice(rows, macros, args.row_pitch * 1000, args.anchor_pitch * 1000,
                           args.offset[0] * 1000, args.offset[1] * 1000, args.macro_clearance * 1000)
+        if args.channel_anchors:
+            anchors = sorted(anchors + channel_anchors(rows, macros, args.macro_clearance * 1000),
+                             key=lambda anchor: (anchor[1], anchor[0]))
         control_x0, control_y0, control_x1, control_y1 = (value * 1000 for value in args.control_box)
         for index, (target_x, target_y) in enumerate(anchors):
             cluster = f"spare_c{index:02d}"
@@ -326,6 +347,9 @@ def main():
                     return m2_clear(m2_bands, shapes, x, y, height, orient[y], M2_MARGIN) \
                         and pins_reachable(m2_bands, pins, x, y, height, orient[y])
                 place = find_place(free, width, target_x, target_y, 6000, 24, blocked.get(instance, ()), fits)
+                if place is None and args.wide_search:
+                    place = find_place(free, width, target_x, target_y, round(args.wide_search[0] * 1000),
+                                       int(args.wide_search[1]), blocked.get(instance, ()), fits)
                 if place is None:
                     sys.exit(f"plan_clusters: no free place for {instance} near ({anchor_x}, {anchor_y})")
                 distance, x, y = place

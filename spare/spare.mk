@@ -6,6 +6,13 @@ SPARE_DB := $(SPARE_BUILD)/eco/belluno_cfr.odb
 SPARE_FINAL_DIR := $(SPARE_BUILD)/final
 SPARE_ATTEMPTS ?= 12
 
+# Start, kinds and sources of the base, which a derivative sets on make's
+# command line to run this stage on its own layout
+SPARE_KINDS := spare/kinds.tsv
+SPARE_RTL_FILES = $(ECO_RTL_FILES)
+SPARE_SYNTH_DIR := $(ECO_SYNTH_DIR)
+SPARE_CLONE_DIR := $(ECO_BUILD)/clone
+
 # Grid of clusters, as derived in "Release 1.3: spare cells" (section
 # Clusters and reach), in um
 SPARE_GRID := --row-pitch 13 --anchor-pitch 21 --offset 7.5 0 --macro-clearance 2.5 \
@@ -13,7 +20,7 @@ SPARE_GRID := --row-pitch 13 --anchor-pitch 21 --offset 7.5 0 --macro-clearance 
 
 SPARE_ENV = $(STAGE_ENV) BUILD_DIR=$(SPARE_BUILD) START_DB=$(SPARE_START_DIR)/belluno_cfr.odb \
 	SPARE_PLAN=$(SPARE_BUILD)/plan.tsv
-SPARE_SCRIPTS := spare/kinds.tsv spare/plan_clusters.py spare/spare_cells.tcl spare/route_ties.tcl \
+SPARE_SCRIPTS := $(SPARE_KINDS) spare/plan_clusters.py spare/spare_cells.tcl spare/route_ties.tcl \
 	spare/held_wiring.tcl spare/route_faults.py spare/splice_routes.py spare/finish.tcl
 
 .PHONY: spare-layout spare-handoff
@@ -31,7 +38,7 @@ $(SPARE_DB): $(SPARE_START_DIR)/belluno_cfr.odb $(SPARE_START_DIR)/belluno_cfr.d
 	routed=0; \
 	for attempt in $$(seq $(SPARE_ATTEMPTS)); do \
 		$(PYTHON) spare/plan_clusters.py --def $(SPARE_START_DIR)/belluno_cfr.def \
-			--lefs $(CELL_LEFS) $(MACRO_LEF) --kinds spare/kinds.tsv $(SPARE_GRID) \
+			--lefs $(CELL_LEFS) $(MACRO_LEF) --kinds $(SPARE_KINDS) $(SPARE_GRID) \
 			--blocked $(SPARE_BUILD)/blocked.tsv --out $(SPARE_BUILD)/plan.tsv || exit 1; \
 		$(SPARE_ENV) $(PNR) spare/spare_cells.tcl > $(SPARE_BUILD)/spare_place.log 2>&1 || exit 1; \
 		if $(SPARE_ENV) $(PNR) spare/route_ties.tcl > $(SPARE_BUILD)/tie_route_$$attempt.log 2>&1; then \
@@ -50,8 +57,8 @@ $(SPARE_DB): $(SPARE_START_DIR)/belluno_cfr.odb $(SPARE_START_DIR)/belluno_cfr.d
 # Fill, GDS, views and picture, with the stages of 1.0 on the spares' folder
 # The sub-make takes 1.1's synthesis, register copies and chains, and never
 # reaches back to the stages before the spares.
-SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	CLONE_DIR=$(ECO_BUILD)/clone -o $(SPARE_DB) -o $(ECO_BUILD)/clone/belluno_cfr.odb
+SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) RTL_FILES="$(SPARE_RTL_FILES)" SYNTH_DIR=$(SPARE_SYNTH_DIR) \
+	CLONE_DIR=$(SPARE_CLONE_DIR) -o $(SPARE_DB) -o $(SPARE_CLONE_DIR)/belluno_cfr.odb
 
 $(SPARE_FINAL_DIR)/belluno_cfr.odb $(SPARE_FINAL_DIR)/belluno_cfr.v $(SPARE_FINAL_DIR)/belluno_cfr.def &: $(SPARE_DB)
 	rm -f $(SPARE_FINAL_DIR)/belluno_cfr.odb
