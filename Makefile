@@ -78,6 +78,7 @@ include tools/tools.mk
 include tools/clip_eco.mk
 include tools/spare.mk
 include tools/mrev.mk
+include tools/compact.mk
 
 # Checks of our own
 include scripts/checks.mk
