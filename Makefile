@@ -91,7 +91,8 @@ handoff: gds views final_image
 # the checks of our own on the final layout, for release 1.0, then for the
 # release 1.1 ECO on its database, then for the release 1.2 speed grade, then
 # for release 1.3, the spare cells on 1.1's layout, then for release 1.4, the
-# metal-only fix on 1.3's layout
+# metal-only fix on 1.3's layout, then for release 1.5, the compact
+# derivative laid out from synthesis
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -106,3 +107,4 @@ signoff: handoff
 	$(MAKE) grade-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) mrev-signoff
+	$(MAKE) compact-signoff
