@@ -33,6 +33,23 @@ belluno_cfr_1200,setup_slack_ns,0.030581
 belluno_cfr_1200,synth_cells,50405
 belluno_cfr_1200,timed_endpoints,42181
 belluno_cfr_1200,wire_length_um,278429
+belluno_cfr_compact,bench_cycles_per_sample,8
+belluno_cfr_compact,bench_latency_cycles,314
+belluno_cfr_compact,bench_taps,31
+belluno_cfr_compact,cell_area_um2,9107.7
+belluno_cfr_compact,core_area_um2,14864.6
+belluno_cfr_compact,die_area_um2,15968
+belluno_cfr_compact,excepted_endpoints,350
+belluno_cfr_compact,exceptions,16
+belluno_cfr_compact,hold_slack_ns,0.011472
+belluno_cfr_compact,latency_margin_cycles,6
+belluno_cfr_compact,max_delays_ns,16.3335
+belluno_cfr_compact,period_ns,0.889
+belluno_cfr_compact,power_mw,32.5755
+belluno_cfr_compact,setup_slack_ns,0.02444
+belluno_cfr_compact,synth_cells,49854
+belluno_cfr_compact,timed_endpoints,42169
+belluno_cfr_compact,wire_length_um,249182
 belluno_cfr_eco,bench_cycles_per_sample,8
 belluno_cfr_eco,bench_latency_cycles,314
 belluno_cfr_eco,bench_taps,31
