@@ -668,3 +668,115 @@ the plan's text.
      - minor
      - Not adopted for 1.4. The README lists it as open.
      - 
+
+A review of release 1.4 as delivered added Q1 and Q2, which release 1.5
+answers. The plan of release 1.5, the compact derivative (:doc:`compact`,
+section Plan), was then reviewed by a reviewer who had no part in it, with
+the requirements, the specification, the plan and release 1.1's layout
+record at hand, before the derivative's first layout. The review recomputed
+the outline, the pin spans and the density, ran the spare planner's anchor
+grid on the smaller core, measured the scan wire and the copies' reach on
+1.1's placed cells, and added Q3 to Q12. No layout of the derivative was run
+in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - Q1
+     - No single ``make signoff`` call at 1.4's code commit ran from an empty
+       build (run F9 signed off 1.4 in a second step after the stage's folder
+       fix), so an ordering fault between stages could hide the same way.
+     - medium
+     - ``make signoff`` builds and signs off 1.0 to 1.5 in one call, and the
+       record of release 1.5 is that call on a clean checkout.
+     - Run F10
+   * - Q2
+     - After 1.4, clusters 45 and 55 hold no unused NAND2, NOR2 or OR2, and
+       cells around the AHB-Lite slave lie up to 22.44 um from a cluster with
+       every kind unused.
+     - medium
+     - The derivative's control clusters hold three of every logic kind. The
+       spare report takes revision 1's six spares from the clusters nearest
+       the slave and holds every slave cell within 15 um of a full set.
+     - ``make compact-spare-report`` and ``compact-spare-report-bad``
+       (run D3)
+   * - Q3
+     - The block's spare grid on the smaller core drops its last row, 8.4 um
+       past the north edge, so cells along the north edge and beside the
+       SRAMs lie up to 16.9 um from an anchor.
+     - high
+     - Rows start 2.3 um inside the south edge, anchors stand 18 um apart,
+       and each SRAM gets an anchor on its keep-out's channel side.
+     - Run D1 (1.3's grid: 219 cells beyond 15 um, worst 18.93 um); run D3
+       (worst 14.63 um), ``make compact-spare-report``
+   * - Q4
+     - The plan's timing rests on 1.1's layout, whose netlist started at
+       -75.8 ps with ideal clocks; the derivative's synthesis starts at
+       -129.1 ps, with 424 failing endpoints against 174.
+     - high
+     - Timing is judged on the derivative's own placement and routes, with
+       1.0's repair steps unchanged.
+     - Runs D1 and D3 (+26.8 and +19.9 ps after extraction in the flow);
+       sign-off ``slack``
+   * - Q5
+     - Each register copy follows its original in the scan chain, although
+       copies stand up to 171 um away, which takes 1.1's scan links from
+       about 15 to 67 mm.
+     - medium
+     - In the derivative each copy is linked where it adds the least wire,
+       never ahead of a chain's first flop. The block's frozen releases keep
+       their chains.
+     - Run D2 (scan links 55.8 to 23.4 mm, global-route wire 370.9 to
+       351.1 mm); the floorplan and scan check's stitch lines, the scan shift
+       simulation
+   * - Q6
+     - The plan's placed-utilization bar of 75% had no routed layout behind
+       it, and the check's own bar is 70%.
+     - medium
+     - The bar stays at 70%.
+     - ``make compact-check-floorplan`` (69.3%, run D3), routed with no
+       violation
+   * - Q7
+     - The derivative's first metal fix and the block's next one would both
+       read revision 2.
+     - low
+     - Metal revisions are one sequence over both parts (specification,
+       section Register reads and the metal revision).
+     - No fix exists yet; the next one's ``register_map`` run
+   * - Q8
+     - The plan counted about five hold buffers an SRAM input at the pin
+       edge; 1.1 has 583 on 278 pins, mostly at the write source beside the
+       slave.
+     - low
+     - Text corrected.
+     - 
+   * - Q9
+     - The plan counted about 60 nets through the channel between SRAMs;
+       504 cross iteration 1's SRAM column in 1.1.
+     - low
+     - Text corrected; they take 20 to 24% of the channel's tracks.
+     - Global route of run D3 (no overflow)
+   * - Q10
+     - The plan read the drop at the SRAM pin edges; 1.1's worst points are
+       on the north rows of the observation band.
+     - low
+     - Text corrected; both core edges and the SRAM strips are read.
+     - Sign-off ``ir`` (run D3)
+   * - Q11
+     - The plan's die arithmetic gave 158.1 x 100.0 um for 16,000 um2 at
+       1.6:1.
+     - low
+     - Corrected to 160.0 x 100.0 um; the outline table was right.
+     - 
+   * - Q12
+     - The observation banks are not at their edges: 171 of the 256 first-bank
+       registers of 1.1 lie near the south edge.
+     - low
+     - The plan states that the banks are placed by timing.
+     - Sign-off ``slack`` and ``clocks`` (run D3)

@@ -397,6 +397,68 @@ SPEF and netlist are written again from the fixed layout, and the top must
 take them again. The scan chains are 1.1's, since the fix uses no spare
 flop.
 
+Release 1.5: the compact derivative
+-----------------------------------
+
+Release 1.5 is for a radio-unit die whose slot for each copy is about 12%
+smaller. Its function, registers and responses are release 1.4's bit for bit
+(``CONFIG`` reads 0x0000011F), and it runs ``clk`` at 889 ps with 1.4's port
+budgets, latency (314 cycles) and rate, so software, the testbench and the
+top's constraints are the same. The read rule of 1.4 is in its logic, not in
+spares, and its equivalence with the 1.4 RTL is proved for every netlist
+(document Release 1.5: the compact derivative).
+
+Only the footprint changes. The die is 159.84 x 99.90 um (15,968.0 um2, 1.6:1)
+against 170.64 x 106.65 um, with the same 2.16 um core margin. Each edge
+carries the same pins in the same order as 1.4, on the same layers and at the
+same pitch, placed from the smaller die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span in 1.5 (um)
+     - Span in 1.4 (um)
+   * - ``s_axis_*`` (33)
+     - west, M4 and M6 at 0.384 um
+     - y 43.8 to 56.1
+     - y 47.2 to 59.5
+   * - AHB-Lite (87)
+     - west, north of the stream
+     - y 57.6 to 90.6
+     - y 61.0 to 94.1
+   * - Clocks, resets and test (22)
+     - west, south of the stream
+     - y 34.2 to 42.3
+     - y 37.6 to 45.7
+   * - ``m_axis_*`` (33)
+     - east
+     - y 43.8 to 56.1
+     - y 47.2 to 59.5
+   * - ``obs_in_*`` (257)
+     - north, M5 and M7 at 0.112 um
+     - x 65.6 to 94.2
+     - x 71.0 to 99.7
+   * - ``obs_out_*`` (257)
+     - south
+     - x 65.6 to 94.2
+     - x 71.0 to 99.7
+
+The derivative is its own tape-out base: it carries 1,260 spare cells in 80
+clusters by the recipe of release 1.3, with three of every logic kind in the
+clusters over the AHB-Lite slave, so a metal fix of revision 1's size still
+leaves a full set of every kind within 15 um of every slave cell. A metal fix
+of either part takes the next metal revision of one sequence over both parts,
+2 for the first.
+
+The views of release 1.5 (``make compact-handoff``) have 1.0's names and lie
+in ``build/compact/spare/views``, with the GDS in
+``build/compact/spare/final/belluno_cfr.gds`` and the netlist in
+``build/compact/spare/final/belluno_cfr.v``. The scan chains are its own
+(``build/compact/clone/chains.txt``), eight as in the block: chain 0 on
+``hclk``, chains 1 to 7 on ``clk`` within one flop of each other.
+
 Hand-off views
 --------------
 

@@ -196,8 +196,9 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
      - RO
      - ``TAPS``, and the metal revision in 11:8
      - 5:0 filter length; 11:8 metal revision: 0 in releases 1.0 to 1.3 and
-       in the 1.2 GHz grade, 1 in release 1.4, one more in each later
-       metal-only release; other bits 0. Release 1.4 reads 0x0000011F
+       in the 1.2 GHz grade, 1 in releases 1.4 and 1.5, one more in each
+       later metal-only release of either part; other bits 0. Releases 1.4
+       and 1.5 read 0x0000011F
    * - 0x028
      - ``CLIP_COUNT``
      - RO

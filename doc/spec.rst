@@ -368,7 +368,12 @@ keep the two-cycle ERROR response. ``CONFIG`` bits 11:8 hold the metal
 revision of the tape-out base: 0 in releases 1.0 to 1.3 and in the 1.2 GHz
 grade, 1 in release 1.4, and one more in each later release made in the
 metal layers alone, so that software can tell a fixed part from the base.
-The registers and responses are listed in :doc:`interface`.
+Release 1.5, the compact derivative, has this read rule in its logic and
+reads revision 1 as well, since its function is release 1.4's. Metal
+revisions are numbered in one sequence over the block's tape-out base and
+the derivative, so that a number always names one fix: the next metal-only
+release of either part reads 2. The registers and responses are listed in
+:doc:`interface`.
 
 Resets
 ------

@@ -377,6 +377,42 @@ as do H1 and H3.
      - 0
      - 57,171, 57,657, 59,909, 58,806, 58,806
      - 8,865, 8,935, 9,142, 9,104, 9,104
+   * - D1
+     - the derivative's first layout: 1.4's synthesis in the compact outline
+       with 1.0's stages and a density of 0.70 (after ff521cb)
+     - routed with no violation; the spare stage stopped on a flop with no
+       free place, and with a wider search its report failed the reach
+       (219 cells beyond 15 um)
+     - +26.8 (flow)
+     - 0
+     - +11.3 (flow)
+     - 0
+     - 0
+     - 57,704 before spares
+     - 
+   * - D2
+     - D1 with copies linked into the chains where they add the least wire,
+       and the derivative's spare grid
+     - scan links 55.8 to 23.4 mm; spares within reach; a chain broken at a
+       copy linked ahead of its first flop, caught by the floorplan and scan
+       check
+     - +27.1 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0
+     - 
+     - 
+   * - D3
+     - 1909eb5 and 0be6ee4 in the working build
+     - SIGNOFF PASS (29 checks, --record); every check of our own passed
+     - +24.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 58,687
+     - 9,107.7
 
 Records
 -------
@@ -418,3 +454,6 @@ Records
    r1-metal-fix-first-try
    r2-metal-fix-signoff
    f9-release-1.4
+   d1-compact-first-layout
+   d2-compact-scan-links-and-spare-grid
+   d3-compact-signoff
