@@ -348,6 +348,31 @@ mrev-strip-bad``), the stage's guard (``make mrev-guard-bad``), the SRAM
 places against 1.3's, the paths and wire of the patched nets, and the mask
 list with its bad case (``make mrev-masks-bad``).
 
+Release 1.5
+-----------
+
+Release 1.5 has no RTL, model or testbench of its own. Its sign-off
+configuration takes 1.4's design file, so the sign-off command runs 1.4's
+patched testbench, with its ten runs, on the 1.4 RTL and on the derivative's
+synthesized and final netlists, and draws its mutants from the 1.4 RTL. The
+derivative's netlists are proved against the 1.4 RTL: the synthesis in full,
+the placed netlist against it with scan held off, the cloned netlist against
+the placed one, and the final netlist, less its unused spares and ties,
+against the synthesis (``make compact-equiv``).
+
+Its own checks run with ``make compact-checks``: those of 1.0 on the spared
+layout (scan shift, reset X, SLVT share, loads, stage table, clock trees,
+views read back), the floorplan and scan check with the derivative's
+starting band (61.8 to 62.2%), the die-area goal of its limits and 1.4's pin
+order on every edge, with a bad case that grows the die and swaps two west
+pins (``make compact-check-floorplan-bad``), and the spare report with the
+AHB-Lite slave's reach after a fix of revision 1's size, with a bad case
+whose fix takes every OR2 (``make compact-spare-report-bad``). The slave's
+rule was also seen to fail by hand on release 1.3's layout with the two
+clusters that gave the fix removed, at a reach of 23 um. The scan links of
+the register copies are judged by the floorplan and scan check, which
+caught a broken chain in run D2, and by the scan shift simulation.
+
 Checks of our own
 -----------------
 

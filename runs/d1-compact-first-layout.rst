@@ -3,9 +3,9 @@ D1: the compact derivative's first layout
 
 The first try ran 1.0's stages unchanged on the synthesis of 1.4's RTL in the
 derivative's outline (core 155.52 x 95.58 um, die 159.84 x 99.90 um), with a
-placement density of 0.70 in place of 0.65, at 8 threads, at 1909eb5's
-predecessors (the settings as in ``compact/compact.mk`` of ff521cb plus the
-density). The synthesis equals 1.4's netlist byte for byte (49,854 cells).
+placement density of 0.70 in place of 0.65, at 8 threads, from the working
+tree after ff521cb (its ``compact/compact.mk`` with the density added, as
+committed in 1909eb5). The synthesis equals 1.4's netlist byte for byte (49,854 cells).
 
 The layout closed in the flow at the first try. Global routing used 16.1% of
 M2 to M7 (14.6% in 1.1), with no overflow, and its tightest area was in
