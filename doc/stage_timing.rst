@@ -608,3 +608,200 @@ byte).
      - 48.6
      - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
      - ``u_iter2.u_subtract.sub3_data_q[22]$_DFF_P_/D``
+
+Release 1.5, the compact derivative
+-----------------------------------
+
+The compact derivative is laid out again from a synthesis of 1.4's RTL in
+the smaller outline, so every stage moved. The table below is written from
+its routed design with spares in run D3 (commit 1909eb5). The least slack by
+the flow's timer is iteration 2's carrier sum in the subtractor at +19.9 ps,
+a chain of full adders from the filter's output register, followed by
+iteration 2's accumulate stage (+26.1 ps) and the CORDIC stages at 29.2 to
+54.0 ps. The sign-off command reads +24.4 ps on the same layout, on the same
+carrier sum. The stages that hold the alignment keep 144 ps or more, as in
+the block. The table is copied unchanged from ``make compact-checks``.
+
+.. list-table:: Worst setup slack into each pipeline stage at SS, in ps, on build/compact/spare/final/belluno_cfr.odb with extracted wires (belluno_cfr.spef) and propagated clocks
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Iteration 1
+     - Iteration 2
+     - Worst path from
+     - To
+   * - Clipper 1, fold
+     - 92
+     - 148.2
+     - 201.3
+     - ``out_valid_q$_SDFF_PP0_/QN``
+     - ``u_iter1.u_clipper.s01_y_q[17]$_SDFF_PP0_/D``
+   * - Clipper 2, vectoring
+     - 94
+     - 30.3
+     - 30.0
+     - ``u_iter2.u_clipper.s01_y_q[5]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_clipper.s02_x_q[19]$_DFF_P_/D``
+   * - Clipper 3, vectoring
+     - 98
+     - 33.2
+     - 41.0
+     - ``u_iter1.u_clipper.s02_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s03_y_q[19]$_DFF_P__clone2/D``
+   * - Clipper 4, vectoring
+     - 100
+     - 43.9
+     - 37.5
+     - ``u_iter2.u_clipper.s03_y_q[19]$_DFF_P__clone2/QN``
+     - ``u_iter2.u_clipper.s04_y_q[19]$_DFF_P__clone1/D``
+   * - Clipper 5, vectoring
+     - 104
+     - 38.8
+     - 46.6
+     - ``u_iter1.u_clipper.s04_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter1.u_clipper.s05_x_q[13]$_DFF_P_/D``
+   * - Clipper 6, vectoring
+     - 108
+     - 29.2
+     - 33.2
+     - ``u_iter1.u_clipper.s05_x_q[9]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s06_y_q[11]$_DFF_P_/D``
+   * - Clipper 7, vectoring
+     - 112
+     - 43.4
+     - 42.2
+     - ``u_iter2.u_clipper.s06_x_q[11]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s07_x_q[17]$_DFF_P_/D``
+   * - Clipper 8, vectoring
+     - 114
+     - 50.5
+     - 41.4
+     - ``u_iter2.u_clipper.s07_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter2.u_clipper.s08_y_q[8]$_DFF_P_/D``
+   * - Clipper 9, vectoring
+     - 78
+     - 46.7
+     - 54.0
+     - ``u_iter1.u_clipper.s08_y_q[19]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s09_x_q[18]$_DFF_P_/D``
+   * - Clipper 10, compare and excess
+     - 81
+     - 103.7
+     - 112.4
+     - ``u_iter1.u_clipper.s09_x_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s10_excess_q[0]$_DFF_P_/D``
+   * - Clipper 11, rotation
+     - 122
+     - 48.9
+     - 42.4
+     - ``u_iter2.u_clipper.s10_excess_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s11_y_q[19]$_DFF_P_/D``
+   * - Clipper 12, rotation
+     - 117
+     - 32.5
+     - 38.1
+     - ``u_iter1.u_clipper.s11_dir_q[2]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s12_x_q[16]$_DFF_P_/D``
+   * - Clipper 13, rotation
+     - 113
+     - 44.6
+     - 40.1
+     - ``u_iter2.u_clipper.s12_x_q[4]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s13_x_q[19]$_DFF_P_/D``
+   * - Clipper 14, rotation
+     - 106
+     - 39.2
+     - 39.4
+     - ``u_iter1.u_clipper.s13_x_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s14_y_q[19]$_DFF_P_/D``
+   * - Clipper 15, rotation
+     - 101
+     - 43.3
+     - 35.7
+     - ``u_iter2.u_clipper.s14_x_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s15_y_q[12]$_DFF_P_/D``
+   * - Clipper 16, rotation
+     - 95
+     - 45.9
+     - 41.7
+     - ``u_iter2.u_clipper.s15_y_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s16_x_q[19]$_DFF_P_/D``
+   * - Clipper 17, rotation
+     - 90
+     - 42.5
+     - 45.6
+     - ``u_iter1.u_clipper.s16_dir_q[12]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s17_y_q[16]$_DFF_P_/D``
+   * - Clipper 18, rotation
+     - 86
+     - 36.1
+     - 37.5
+     - ``u_iter1.u_clipper.s17_dir_q[14]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s18_x_q[17]$_DFF_P_/D``
+   * - Clipper 19, gain products
+     - 151
+     - 30.9
+     - 34.2
+     - ``u_iter1.u_clipper.s18_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s19_prod_q_q[26]$_DFF_P_/D``
+   * - Clipper 20, rounding and unfold
+     - 50
+     - 232.3
+     - 199.3
+     - ``u_iter2.u_clipper.s19_prod_i_q[24]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s20_noise_i_q[11]$_SDFF_PP0_/D``
+   * - Pre-add
+     - 416
+     - 53.8
+     - 51.1
+     - ``u_iter2.u_tap_line.bcast_phase_q[1]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_tap_line.bcast_preadd_sum_q_q[1][11]$_DFF_P__clone1/D``
+   * - Coefficient register
+     - 512
+     - 565.3
+     - 571.9
+     - ``u_iter1.u_bank0.u_ram.u_macro/rdata_out[50]``
+     - ``u_iter1.u_bank0.bcast_coef_q[50]$_DFF_P__clone1/D``
+   * - Multiply
+     - 1856
+     - 144.9
+     - 145.3
+     - ``u_iter1.u_bank0.bcast_coef_q[31]$_DFF_P_/QN``
+     - ``u_iter1.u_bank0.mac[0].mult_minus_b_diff_i_q[15]$_DFF_P_/D``
+   * - Accumulate
+     - 544
+     - 33.1
+     - 26.1
+     - ``u_iter2.u_bank0.mac[0].mult_minus_b_diff_i_q[6]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.acc_q_q[0][32]$_DFF_P_/D``
+   * - MAC sum
+     - 272
+     - 47.3
+     - 38.8
+     - ``u_iter2.u_bank1.acc_i_q[1][0]$_DFF_P_/QN``
+     - ``u_iter2.u_bank1.sum_i_q[33]$_DFF_P_/D``
+   * - Filter output
+     - 272
+     - 710.7
+     - 695.2
+     - ``u_iter2.u_bank1.sum_q_q[30]$_DFF_P_/QN``
+     - ``u_iter2.u_bank1.out_q_q[30]$_DFF_P_/D``
+   * - Subtractor 1, carrier sum
+     - 208
+     - 33.0
+     - 19.9
+     - ``u_iter2.u_bank0.out_q_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub1_sum_q_q[33]$_DFF_P_/D``
+   * - Subtractor 2, rounding
+     - 168
+     - 193.4
+     - 180.7
+     - ``u_iter2.u_subtract.sub1_sum_i_q[10]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub2_round_i_q[24]$_DFF_P_/D``
+   * - Subtractor 3, subtraction and saturation
+     - 69
+     - 98.2
+     - 87.3
+     - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
+     - ``u_iter2.u_subtract.sub3_data_q[20]$_DFF_P_/D``
