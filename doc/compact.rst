@@ -315,8 +315,11 @@ at once, but 1.3's spare grid left the north edge out of reach. Run D2
 linked the register copies into the chains where they add the least wire
 and set the derivative's spare grid, and our own floorplan and scan check
 caught a chain that the new links broke. Run D3 mended it and passed the
-sign-off command and every check of our own. The figures below are run D3's
-(1909eb5), against release 1.4's from run R2 (e83b413), which run F9
+sign-off command and every check of our own. Run F10 then built and signed
+off releases 1.0 to 1.5 in one ``make signoff`` call from a clean checkout
+of 4517df4, with 1.0's to 1.4's final DEFs equal to run F9's and 1.5's equal
+to D3's, byte for byte. The figures below are run D3's (1909eb5), which F10
+repeated, against release 1.4's from run R2 (e83b413), which run F9
 repeated.
 
 .. list-table:: Release 1.4 against release 1.5
@@ -386,6 +389,14 @@ repeated.
    * - Mutants, coverage, rtl points on random cycles
      - 26/30 and 18/20, 100/100%, 215 of 31,664
      - 26/30 and 18/20, 100/100%, 232 of 31,661
+   * - Layout stages at 8 threads, synthesis netlist to the final database
+       (run F10)
+     - 202 s for 1.0's layout, then 1.1's ECO, 1.3's spare stage (52 s) and
+       1.4's fix
+     - 161 s, then the spare stage (119 s, two tries of the tie routing)
+   * - Clock trees, routing (run F10)
+     - 48 s, 42 s
+     - 22 s, 25 s
 
 The derivative's setup slack is 7.4 ps below 1.4's. Its worst path is the
 carrier sum of iteration 2's subtractor (+24.4 ps), a chain of full adders

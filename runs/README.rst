@@ -413,6 +413,17 @@ as do H1 and H3.
      - 0
      - 58,687
      - 9,107.7
+   * - F10
+     - 4517df4, clean checkout and empty build, one ``make signoff`` call
+     - releases 1.0 to 1.5, SIGNOFF PASS for all six, record checks passed;
+       1.0 to 1.4 as F9 and 1.5 as D3, byte for byte
+     - +31.8, +31.8, +30.6, +31.8, +31.8, +24.4
+     - 0
+     - +9.8, +7.7, +11.6, +7.7, +7.6, +11.5
+     - 0
+     - 0
+     - 57,171, 57,657, 59,909, 58,806, 58,806, 58,687
+     - 8,865, 8,935, 9,142, 9,104, 9,104, 9,108
 
 Records
 -------
@@ -457,3 +468,4 @@ Records
    d1-compact-first-layout
    d2-compact-scan-links-and-spare-grid
    d3-compact-signoff
+   f10-release-1.5
