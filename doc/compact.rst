@@ -195,7 +195,7 @@ start 2.3 um inside the south edge, so that the last one stands as far
 inside the north edge, its anchors are 18 um apart, and each SRAM gets one
 more anchor at the middle of its keep-out's channel side, where the cells
 north or south of the SRAM were farthest (run D2). That gives 80 clusters
-and 1,260 spare cells, 2.2% of the placed cells.
+and 1,260 spare cells and 80 ties, 2.3% of the placed cells (run D3).
 
 Metal revision 1 used two NAND2, two NOR2 and two OR2 next to the AHB-Lite
 slave, and left clusters 45 and 55 of release 1.3 without those kinds (review

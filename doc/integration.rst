@@ -409,7 +409,9 @@ spares, and its equivalence with the 1.4 RTL is proved for every netlist
 (document Release 1.5: the compact derivative).
 
 Only the footprint changes. The die is 159.84 x 99.90 um (15,968.0 um2, 1.6:1)
-against 170.64 x 106.65 um, with the same 2.16 um core margin. Each edge
+against 170.64 x 106.65 um, with the same 2.16 um core margin. The figures
+of this section come from run D3 at 1909eb5, which run F10 repeated at
+4517df4, and the 1.4 spans from run F9. Each edge
 carries the same pins in the same order as 1.4, on the same layers and at the
 same pitch, placed from the smaller die:
 
@@ -445,12 +447,12 @@ same pitch, placed from the smaller die:
      - x 65.6 to 94.2
      - x 71.0 to 99.7
 
-The derivative is its own tape-out base: it carries 1,260 spare cells in 80
-clusters by the recipe of release 1.3, with three of every logic kind in the
-clusters over the AHB-Lite slave, so a metal fix of revision 1's size still
-leaves a full set of every kind within 15 um of every slave cell. A metal fix
-of either part takes the next metal revision of one sequence over both parts,
-2 for the first.
+The derivative is its own tape-out base: it carries 1,260 spare cells and 80
+tie cells in 80 clusters by the recipe of release 1.3, with three of every
+logic kind in the clusters over the AHB-Lite slave, so a metal fix of revision
+1's size still leaves a full set of every kind within 15 um of every slave
+cell. A metal fix of either part takes the next metal revision of one sequence
+over both parts, 2 for the first.
 
 The views of release 1.5 (``make compact-handoff``) have 1.0's names and lie
 in ``build/compact/spare/views``, with the GDS in
