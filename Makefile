@@ -73,12 +73,16 @@ include mrev/masks.mk
 # Release 1.5, the compact derivative of release 1.4
 include compact/compact.mk
 
+# Release 1.6: the compact derivative at lower power
+include compact_lp/compact_lp.mk
+
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
 include tools/spare.mk
 include tools/mrev.mk
 include tools/compact.mk
+include tools/compact_lp.mk
 
 # Checks of our own
 include scripts/checks.mk
@@ -92,7 +96,8 @@ handoff: gds views final_image
 # release 1.1 ECO on its database, then for the release 1.2 speed grade, then
 # for release 1.3, the spare cells on 1.1's layout, then for release 1.4, the
 # metal-only fix on 1.3's layout, then for release 1.5, the compact
-# derivative laid out from synthesis
+# derivative laid out from synthesis, then for release 1.6, the compact
+# derivative at lower power
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
@@ -108,3 +113,4 @@ signoff: handoff
 	$(MAKE) spare-signoff
 	$(MAKE) mrev-signoff
 	$(MAKE) compact-signoff
+	$(MAKE) compact-lp-signoff

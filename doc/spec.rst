@@ -455,6 +455,20 @@ stream input and output registers, both observation banks and the AHB-Lite
 slave) stay on ungated branches. The MAC stages and coefficient registers run
 every cycle.
 
+From release 1.6 on, each of the four product registers of a MAC (a times the
+I sum, b times the Q difference, a times the Q sum, minus b times the I
+difference) sits behind a clock gate of its own. Its enable is high while the
+register's pre-add operand is nonzero, in the cycle after, and in reset. With
+a zero operand every row of the product is a constant that does not depend on
+the coefficient, so a register whose operand was zero in the last cycle
+already holds what it would load, and the outputs do not change in any cycle.
+A scan shift leaves every register of the compute side in no defined state,
+and a gated product register keeps what the shift left until its operand is
+next nonzero, so a compute reset (``rst_n``) must follow a scan shift before
+functional use.
+The document Release 1.6: the compact derivative at lower power gives the
+reason and the tests.
+
 The clip counters' held counts cross to ``hclk`` as held data. They change
 only in the cycle after a take, and the fabric side copies them only in the
 cycle in which its ``ack`` synchronizer first shows the acknowledge, which

@@ -4,6 +4,7 @@ CLONE_DIR := $(BUILD)/clone
 CLONE_DEF := $(CLONE_DIR)/belluno_cfr.def
 CLONE_NETLIST := $(CLONE_DIR)/belluno_cfr.v
 MAX_LOADS ?= 24
+CLONE_MAX_LOADS ?= $(MAX_LOADS)
 CHAIN_COPY_LINKS ?= after
 
 .PHONY: clone check_fanout check_fanout_bad
@@ -11,7 +12,7 @@ clone: $(CLONE_DIR)/belluno_cfr.odb
 
 $(CLONE_DIR)/belluno_cfr.odb: $(PLACE_DIR)/belluno_cfr.odb $(CHAINS) $(FLOW_DIR)/clone.tcl
 	mkdir -p $(@D)
-	$(STAGE_ENV) CHAIN_COPY_LINKS=$(CHAIN_COPY_LINKS) $(PNR) $(FLOW_DIR)/clone.tcl 2>&1 | tee $(@D)/clone.log
+	$(STAGE_ENV) CHAIN_COPY_LINKS=$(CHAIN_COPY_LINKS) CLONE_MAX_LOADS=$(CLONE_MAX_LOADS) $(PNR) $(FLOW_DIR)/clone.tcl 2>&1 | tee $(@D)/clone.log
 
 $(CLONE_DEF) $(CLONE_NETLIST) $(CLONE_DIR)/chains.txt: $(CLONE_DIR)/belluno_cfr.odb
 

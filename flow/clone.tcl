@@ -16,7 +16,11 @@ set block [ord::get_db_block]
 
 # A register's loads are the cell pins and ports that read its value through any number of
 # buffers and inverters. The scan successor is one of them, so a copy takes 23 data loads.
+# A release may copy to a lower count, so that the repair below has a load in hand.
 set max_loads 24
+if {[info exists ::env(CLONE_MAX_LOADS)]} {
+    set max_loads $::env(CLONE_MAX_LOADS)
+}
 set data_loads [expr {$max_loads - 1}]
 
 proc clock_slack {clock} {

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import numpy as np
+
 SITE = 54
 ROW_HEIGHT = 270
 M2_MARGIN = 36
@@ -296,6 +298,8 @@ def main():
                         help="a wider search for a spare that finds no free place within 6 um and 24 rows")
     parser.add_argument("--channel-anchors", action="store_true",
                         help="one more anchor at the middle of each SRAM keep-out's edge that faces the channel")
+    parser.add_argument("--gap-reach", type=float, nargs=2, metavar=("UM", "CLUSTERS"),
+                        help="more clusters, at most CLUSTERS, where a cell is farther than UM from a full cluster")
     parser.add_argument("--blocked", help="instance, x and y of places where a spare's pins could not be reached")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -329,7 +333,7 @@ def main():
             anchors = sorted(anchors + channel_anchors(rows, macros, args.macro_clearance * 1000),
                              key=lambda anchor: (anchor[1], anchor[0]))
         control_x0, control_y0, control_x1, control_y1 = (value * 1000 for value in args.control_box)
-        for index, (target_x, target_y) in enumerate(anchors):
+        def plan_cluster(index, target_x, target_y):
             cluster = f"spare_c{index:02d}"
             anchor_x, anchor_y = target_x / 1000, target_y / 1000
             control = "1" if control_x0 <= target_x <= control_x1 and control_y0 <= target_y <= control_y1 else "0"
@@ -341,6 +345,7 @@ def main():
                     members.append((copy, -sizes[cell][0], instance, cell))
             # One of each kind goes nearest the anchor, widest first, and the
             # second copies after them, since the reach counts the nearest.
+            centres = {}
             for copy, width, instance, cell in sorted(members):
                 width = -width
                 def fits(x, y, shapes=m2_cells.get(cell, ()), pins=pin_shapes.get(cell, {}), height=sizes[cell][1]):
@@ -357,6 +362,47 @@ def main():
                 for site in range(-(-width // SITE)):
                     line_sites[x + site * SITE] = False
                 out.write(f"{cluster}\t{instance}\t{cell}\t{x}\t{y}\t{orient[y]}\t{anchor_x:.3f}\t{anchor_y:.3f}\t{control}\n")
+                kind = instance[len(cluster) + 1:].rsplit("_", 1)[0]
+                if kind != "tie":
+                    centres.setdefault(kind, []).append((x + width / 2, y + ROW_HEIGHT / 2))
+            return centres
+
+        planned = [plan_cluster(index, target_x, target_y) for index, (target_x, target_y) in enumerate(anchors)]
+
+        # Gaps
+        # Where the free sites near an anchor are taken, a cluster spreads, and
+        # cells between clusters can end beyond the reach. Each such gap gets
+        # one more cluster at its worst cell, until every cell is within the
+        # bound or the extra clusters run out.
+        if args.gap_reach:
+            cells = np.array([(x + width / 2, y + height / 2) for name, cell, x, y, width, height in placed
+                              if name != "blockage" and not cell.startswith(("fakeregfile", "TAPCELL", "DECAP"))])
+            reach = np.full(len(cells), np.inf)
+            index = len(anchors)
+
+            def cluster_reach(centres):
+                farthest = np.zeros(len(cells))
+                for points in centres.values():
+                    points = np.array(points)
+                    nearest = (np.abs(cells[:, None, 0] - points[None, :, 0])
+                               + np.abs(cells[:, None, 1] - points[None, :, 1])).min(axis=1)
+                    np.maximum(farthest, nearest, out=farthest)
+                return farthest
+
+            for centres in planned:
+                np.minimum(reach, cluster_reach(centres), out=reach)
+            for extra in range(int(args.gap_reach[1])):
+                worst = int(np.argmax(reach))
+                if reach[worst] <= args.gap_reach[0] * 1000:
+                    break
+                target_x, target_y = (round(value) for value in cells[worst])
+                print(f"plan_clusters: {reach[worst] / 1000:.2f} um from ({target_x / 1000:.2f}, "
+                      f"{target_y / 1000:.2f}) to a full cluster, one more cluster there")
+                np.minimum(reach, cluster_reach(plan_cluster(index, target_x, target_y)), out=reach)
+                index += 1
+            if reach.max() > args.gap_reach[0] * 1000:
+                sys.exit(f"plan_clusters: {reach.max() / 1000:.2f} um to a full cluster after "
+                         f"{int(args.gap_reach[1])} more clusters")
 
 
 if __name__ == "__main__":
