@@ -91,26 +91,53 @@ include scripts/checks.mk
 .PHONY: handoff
 handoff: gds views final_image
 
-# Sign-off from a clean checkout: the whole layout, the sign-off command, then
-# the checks of our own on the final layout, for release 1.0, then for the
-# release 1.1 ECO on its database, then for the release 1.2 speed grade, then
-# for release 1.3, the spare cells on 1.1's layout, then for release 1.4, the
-# metal-only fix on 1.3's layout, then for release 1.5, the compact
-# derivative laid out from synthesis, then for release 1.6, the compact
-# derivative at lower power
+# Sign-off from a clean checkout. Every layout is built first, one release
+# after another at the pinned thread count, so that each final DEF is the one
+# that the release gives when built alone: release 1.0, the 1.1 ECO on its
+# database, the 1.2 speed grade, 1.3's spare cells on 1.1's layout, 1.4's
+# metal-only fix on 1.3's layout, the 1.5 compact derivative and the 1.6
+# compact derivative at lower power, both laid out from synthesis. The
+# sign-off runs and our own checks then read finished layouts only, so they
+# go in two lanes side by side: 1.0, 1.1, 1.3 and 1.4 in one, 1.2, 1.5 and 1.6
+# in the other, each lane's sign-off runs taking SIGNOFF_THREADS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
 	CLOCK_TREE_SPEF=$(FINAL_DIR)/belluno_cfr.spef
+SIGNOFF_THREADS ?= 7
 
-.PHONY: signoff
-signoff: handoff
+.PHONY: signoff signoff-layouts signoff-lane-block signoff-lane-derived block-signoff
+signoff:
+	$(MAKE) signoff-layouts
+	mkdir -p $(BUILD)
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-lane-derived > $(BUILD)/signoff_lane_derived.log 2>&1 & \
+	derived=$$!; \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-lane-block; block=$$?; \
+	wait $$derived; derived=$$?; \
+	tail -n 20 $(BUILD)/signoff_lane_derived.log; \
+	echo "sign-off lanes: 1.0, 1.1, 1.3, 1.4 exit $$block; 1.2, 1.5, 1.6 exit $$derived"; \
+	[ $$block = 0 ] && [ $$derived = 0 ]
+
+signoff-layouts:
+	$(MAKE) handoff
+	$(MAKE) eco-handoff
+	$(MAKE) grade-handoff
+	$(MAKE) spare-handoff
+	$(MAKE) mrev-handoff
+	$(MAKE) compact-handoff
+	$(MAKE) compact-lp-handoff
+
+signoff-lane-block: block-signoff
+	$(MAKE) eco-signoff
+	$(MAKE) spare-signoff
+	$(MAKE) mrev-signoff
+
+signoff-lane-derived:
+	$(MAKE) grade-signoff
+	$(MAKE) compact-signoff
+	$(MAKE) compact-lp-signoff
+
+block-signoff: handoff
 	signoff run signoff/belluno_cfr.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone check_views
 	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan
-	$(MAKE) eco-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) mrev-signoff
-	$(MAKE) compact-signoff
-	$(MAKE) compact-lp-signoff
