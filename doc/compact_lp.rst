@@ -15,7 +15,7 @@ to 1.5 stay as they are.
 Plan
 ----
 
-This plan was written while the first layout of 1.6 (run P1) ran and before
+This plan was written while the first layout of 1.6 (run L1) ran and before
 its figures were read. It rests on the breakdown of 1.5's power below, which
 reads run F10's sign-off folder of 1.5, and on what-if runs that swap cell
 flavours in 1.5's final database and recompute the power with F10's activity

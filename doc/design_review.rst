@@ -780,3 +780,111 @@ in the review.
      - low
      - The plan states that the banks are placed by timing.
      - Sign-off ``slack`` and ``clocks`` (run D3)
+
+A reading of release 1.5 as delivered added U1 to U4. The plan of release
+1.6, the compact derivative at lower power (:doc:`compact_lp`, section Plan),
+was then reviewed by a reviewer who had no part in it, with the
+requirements, the specification, the plan, the RTL change and its tests and
+1.5's record at hand, while the first layout of 1.6 (run L1) was built. The
+review simulated the 1.4 and 1.6 filter banks side by side (40,551 cycles at
+each of TAPS 31, 23 and 15, with resets, profile switches and corner
+operands, no mismatch), measured the gates' open share on the workload,
+tried mutants, timed the enable paths on L1 and ran our own checks on it,
+and added V1 to V8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - U1
+     - The README's status carries 1.4's two-step history rather than what
+       is closed and open now.
+     - low
+     - The status says what is closed and open, which release is which die's
+       tape-out base, and the run that shows it.
+     - README
+   * - U2
+     - 1.5 has 0.37 um of spare reach and 0.7 points of placed utilization
+       left, so a version in this outline that adds cells has almost no room.
+     - low
+     - 1.6 adds a cluster wherever a cell is farther than 14.5 um from a full
+       one (run L2 left 17 cells at up to 15.20 um).
+     - ``make compact-lp-spare-report``, ``make compact-lp-check-floorplan``
+   * - U3
+     - The spare report's slave rule leaves the clip counters' own logic out,
+       though a register-map fix would touch it.
+     - low
+     - 1.6's slave rule counts the cells of ``u_clip_count`` with those of
+       ``u_ahb_regs``.
+     - ``make compact-lp-spare-report``
+   * - U4
+     - The worst paths (iteration 2's subtractor carrier sum, the clipper
+       stages) are logic, so recovery that touches them must prove them
+       again.
+     - note
+     - 1.6 takes no sizing or flavour lever; the gates touch only the filter
+       banks, and every netlist is proved against the 1.6 RTL.
+     - ``make compact-lp-equiv``, sign-off ``equiv`` and ``rtl``
+   * - V1
+     - The floorplan check's start band (62.5% to 62.9%) missed 1.6's
+       synthesis (62.29%), and 1.6 had no failing case for it.
+     - medium
+     - Band 62.1% to 62.5%; 1.5's bad case runs with 1.6's options.
+     - ``make compact-lp-check-floorplan``, ``compact-lp-check-floorplan-bad``
+   * - V2
+     - After the routing repair of run L1 a register copy drove 25 loads.
+     - medium
+     - 1.6 copies registers down to 23 loads, and the check on the final
+       layout holds 24.
+     - ``make compact-lp-checks`` (``check_fanout`` on the final DEF)
+   * - V3
+     - After a scan shift with no compute reset, a product register keeps
+       the shifted value while its operand stays zero, so the outputs
+       differ from 1.5's until the operand is next nonzero.
+     - medium
+     - The specification states that a compute reset must follow a scan
+       shift before functional use; every other register of the compute side
+       is left undefined by the shift as well. The reset loads every product
+       register.
+     - Unit test (garbage in the products, reset, zero outputs); mutant
+       ``load_without_reset``
+   * - V4
+     - The plan said each SRAM's power follows the read clock alone; 0.67 mW
+       of each follows the write clock on ``hclk``.
+     - medium
+     - Text corrected; gating the write clock with the write enable is listed
+       as the next lever (about 2.65 mW, an estimate on the abstract view).
+     - 
+   * - V5
+     - The plan's table of power by kind added up to 32.77 mW.
+     - low
+     - The rows are the breakdown script's, which must add up to the
+       report's total within 0.5%.
+     - ``make compact-power-breakdown``
+   * - V6
+     - The estimated saving had no stated basis for the share of cycles in
+       which a gate is open.
+     - low
+     - The plan gives the measured share (9.7%) and about 3.1 mW.
+     - Sign-off ``power``
+   * - V7
+     - Mutants that tie a gate's test enable low or keep a gate always open
+       passed every test.
+     - low
+     - The unit test ends with a scan shift cycle in which every gate must
+       open, and counts the cycles in which each gate holds.
+     - ``make compact-lp-mutants`` (``test_enable_tied_low``,
+       ``gate_never_holds``)
+   * - V8
+     - Smaller errors: the cells added (389, not about 100), the placed
+       utilization, the specification's words on the MAC registers, the
+       scan chains (stitched anew, so 1.5's scan patterns do not apply), and
+       "cannot" where a sequential comparison was tried and gave no answer.
+     - low
+     - Text corrected.
+     - 

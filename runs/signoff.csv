@@ -50,6 +50,23 @@ belluno_cfr_compact,setup_slack_ns,0.02444
 belluno_cfr_compact,synth_cells,49854
 belluno_cfr_compact,timed_endpoints,42169
 belluno_cfr_compact,wire_length_um,249182
+belluno_cfr_compact_lp,bench_cycles_per_sample,8
+belluno_cfr_compact_lp,bench_latency_cycles,314
+belluno_cfr_compact_lp,bench_taps,31
+belluno_cfr_compact_lp,cell_area_um2,9147.91
+belluno_cfr_compact_lp,core_area_um2,14864.6
+belluno_cfr_compact_lp,die_area_um2,15968
+belluno_cfr_compact_lp,excepted_endpoints,350
+belluno_cfr_compact_lp,exceptions,16
+belluno_cfr_compact_lp,hold_slack_ns,0.011715
+belluno_cfr_compact_lp,latency_margin_cycles,6
+belluno_cfr_compact_lp,max_delays_ns,16.3335
+belluno_cfr_compact_lp,period_ns,0.889
+belluno_cfr_compact_lp,power_mw,29.5378
+belluno_cfr_compact_lp,setup_slack_ns,0.030371
+belluno_cfr_compact_lp,synth_cells,50243
+belluno_cfr_compact_lp,timed_endpoints,42433
+belluno_cfr_compact_lp,wire_length_um,252148
 belluno_cfr_eco,bench_cycles_per_sample,8
 belluno_cfr_eco,bench_latency_cycles,314
 belluno_cfr_eco,bench_taps,31
