@@ -282,3 +282,100 @@ figure is the most that a lever could save.
 
 Note that the SLVT flop draws more internal power than the LVT one at the
 typical corner, so a faster flop is never a power lever here.
+
+Results
+-------
+
+The first lever reached the goal on its own. Run L1 laid out 1.6 with 1.5's
+recipe and measured 29.641 mW, but the sign-off bench stopped on the first
+version of the assertions, and our checks found a register copy at 25 loads
+after the routing repair. Run L2 rewrote the assertions, made copies down to
+23 loads and passed the sign-off command at 29.538 mW, while our spare report
+found 17 cells up to 15.20 um from a full cluster. Run L3 added one cluster
+in each of the two gaps and passed the sign-off command (``--record``) and
+every check of our own. The figures below are L3's (code of 0566249), against
+1.5's from run D3 (1909eb5), which run F10 repeated.
+
+.. list-table:: Release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.6
+   * - Power on the workload: internal, switching, leakage
+     - 32.575 mW: 26.050, 5.853, 0.673
+     - 29.538 mW: 23.547, 5.325, 0.666
+   * - SRAMs, clock network, registers, other cells (sign-off's groups)
+     - 15.634, 3.211, 10.059, 3.672 mW
+     - 15.628, 2.518, 7.775, 3.616 mW
+   * - Product registers of the filter banks (1,856)
+     - 2.750 mW, clocked every cycle
+     - 0.367 mW, behind 32 gates; the gates and their 32 enable flops
+       0.078 mW
+   * - Filter banks without their SRAMs (sum of four)
+     - 9.448 mW
+     - 6.469 mW
+   * - Registers on ungated and gated clocks, copies (cells)
+     - 4,342, 5,208, 619
+     - 2,518, 7,064, 637
+   * - Setup, func, SS; worst path
+     - +24.4 ps, iteration 2's subtractor carrier sum
+     - +30.4 ps, iteration 2's clipper stage 12 to 13
+   * - Hold, func, FF; worst path
+     - +11.5 ps
+     - +11.7 ps, ``hwdata[8]`` into iteration 2's first SRAM
+   * - Setup, shift, SS
+     - +4.37 ns
+     - +4.42 ns
+   * - Cells synthesized, placed with spares
+     - 49,854, 58,687
+     - 50,243, 58,788
+   * - Cells and area by flavour (placed, with spares)
+     - LVT 51,235 (8,181.7 um2), SLVT 7,452 (926.0 um2)
+     - LVT 52,235 (8,342.7 um2), SLVT 6,553 (805.2 um2)
+   * - SLVT share
+     - 12.7%
+     - 11.1%
+   * - Register copies
+     - 619 of 505 registers
+     - 637 of 515 registers, every register at most 23 loads
+   * - Utilization: start, placed (floorplan check)
+     - 61.96%, 69.3%
+     - 62.29%, 69.6%
+   * - Wire by layer, M2 to M7 (um)
+     - 41,552, 73,944, 44,099, 42,101, 24,084, 23,402 (249,182 in all)
+     - 43,203, 73,497, 46,864, 40,869, 26,982, 20,733 (252,148 in all)
+   * - Global route, usage and tightest area
+     - 15.0%, 73%
+     - 15.1%, 67% at (120.8, 6.8) um
+   * - Static drop, worst point
+     - 1.06%, ``VSS`` 7.41 mV
+     - 1.05%, 7.36 mV
+   * - Clock latency, skew, port register offset (``clk``, SS)
+     - 185.2 ps, 20.5 ps, 10.4 ps
+     - 188.0 ps, 32.9 ps, 14.4 ps
+   * - Spares
+     - 80 clusters, 1,340 cells with ties; worst cell 14.63 um; slave
+       12.69 um after a fix of revision 1's size
+     - 82 clusters, 1,368 cells with ties; worst cell 14.15 um; slave and
+       clip counters 13.04 um after the same fix
+   * - Mutants, coverage, rtl points on random cycles
+     - 26/30 and 18/20, 100/100%, 232 of 31,661
+     - 26/30 and 18/20, 100/100%, 217 of 31,811
+   * - Layout at 8 threads, synthesis to the spared final layout
+     - about 7 minutes (run F10)
+     - 7.5 minutes (run L2), then 3.9 minutes for the spare stage (run L3)
+
+The clock gates saved 3.04 mW: 2.38 mW in the product registers and 0.69 mW
+in the clock network, less 0.08 mW for the gates and their enables, about
+what the plan estimated (3.1 mW). Every other kind moved by less than
+0.1 mW. The power is 1.46 mW under the goal of 31.0 mW, so no flavour or
+sizing lever was taken, and the setup margin is 6.0 ps above 1.5's, with
+the worst path in iteration 2's clipper; the subtractor's carrier sum, 1.5's
+worst, is not among the 15 worst paths of the sign-off report. The gated branches
+widen the skew of ``clk`` from 20.5 to 32.9 ps; the port registers stay
+within 14.4 ps of the mean, under the 30 ps that sign-off allows.
+
+The breakdown of 1.6 by unit, kind and register bank is
+:doc:`power_compact_lp` (``make compact-lp-power-breakdown`` on run L3's
+sign-off folder).

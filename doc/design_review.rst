@@ -790,7 +790,7 @@ review simulated the 1.4 and 1.6 filter banks side by side (40,551 cycles at
 each of TAPS 31, 23 and 15, with resets, profile switches and corner
 operands, no mismatch), measured the gates' open share on the workload,
 tried mutants, timed the enable paths on L1 and ran our own checks on it,
-and added V1 to V8.
+and added X1 to X8.
 
 .. list-table::
    :header-rows: 1
@@ -830,19 +830,19 @@ and added V1 to V8.
      - 1.6 takes no sizing or flavour lever; the gates touch only the filter
        banks, and every netlist is proved against the 1.6 RTL.
      - ``make compact-lp-equiv``, sign-off ``equiv`` and ``rtl``
-   * - V1
+   * - X1
      - The floorplan check's start band (62.5% to 62.9%) missed 1.6's
        synthesis (62.29%), and 1.6 had no failing case for it.
      - medium
      - Band 62.1% to 62.5%; 1.5's bad case runs with 1.6's options.
      - ``make compact-lp-check-floorplan``, ``compact-lp-check-floorplan-bad``
-   * - V2
+   * - X2
      - After the routing repair of run L1 a register copy drove 25 loads.
      - medium
      - 1.6 copies registers down to 23 loads, and the check on the final
        layout holds 24.
      - ``make compact-lp-checks`` (``check_fanout`` on the final DEF)
-   * - V3
+   * - X3
      - After a scan shift with no compute reset, a product register keeps
        the shifted value while its operand stays zero, so the outputs
        differ from 1.5's until the operand is next nonzero.
@@ -853,26 +853,26 @@ and added V1 to V8.
        register.
      - Unit test (garbage in the products, reset, zero outputs); mutant
        ``load_without_reset``
-   * - V4
+   * - X4
      - The plan said each SRAM's power follows the read clock alone; 0.67 mW
        of each follows the write clock on ``hclk``.
      - medium
      - Text corrected; gating the write clock with the write enable is listed
        as the next lever (about 2.65 mW, an estimate on the abstract view).
      - 
-   * - V5
+   * - X5
      - The plan's table of power by kind added up to 32.77 mW.
      - low
      - The rows are the breakdown script's, which must add up to the
        report's total within 0.5%.
      - ``make compact-power-breakdown``
-   * - V6
+   * - X6
      - The estimated saving had no stated basis for the share of cycles in
        which a gate is open.
      - low
      - The plan gives the measured share (9.7%) and about 3.1 mW.
      - Sign-off ``power``
-   * - V7
+   * - X7
      - Mutants that tie a gate's test enable low or keep a gate always open
        passed every test.
      - low
@@ -880,7 +880,7 @@ and added V1 to V8.
        open, and counts the cycles in which each gate holds.
      - ``make compact-lp-mutants`` (``test_enable_tied_low``,
        ``gate_never_holds``)
-   * - V8
+   * - X8
      - Smaller errors: the cells added (389, not about 100), the placed
        utilization, the specification's words on the MAC registers, the
        scan chains (stitched anew, so 1.5's scan patterns do not apply), and

@@ -461,6 +461,61 @@ in ``build/compact/spare/views``, with the GDS in
 (``build/compact/clone/chains.txt``), eight as in the block: chain 0 on
 ``hclk``, chains 1 to 7 on ``clk`` within one flop of each other.
 
+Release 1.6: the compact derivative at lower power
+--------------------------------------------------
+
+Release 1.6 drops into release 1.5's slot. Its outline (159.84 x 99.90 um),
+ports, pin shapes, pin places and pin order are 1.5's, held by the sign-off
+command's ``frozen`` check against 1.5's final DEF, and its function,
+registers, latency (314 cycles), rate and port budgets are 1.4's and 1.5's
+bit for bit (``CONFIG`` reads 0x0000011F). The top's floorplan, constraints,
+software and testbench stay as they are for 1.5. The figures of this section
+come from run L3 at the code of 0566249 (document Release 1.6: the compact
+derivative at lower power).
+
+Inside, the filter banks' product registers sit behind clock gates, so the
+block draws less on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the workload (typical corner, 889 ps)
+     - 1.5
+     - 1.6
+   * - Per copy
+     - 32.58 mW
+     - 29.54 mW
+   * - Per die, eight copies
+     - 260.6 mW
+     - 236.3 mW
+   * - Per copy, without the four SRAMs
+     - 16.94 mW
+     - 13.91 mW
+   * - Current per copy from the 0.7 V supply
+     - 46.5 mA
+     - 42.2 mA
+
+The feed is 1.5's: ``VDD`` and ``VSS`` on 14 M9 straps each, which the parent
+grid must reach along their length as for the block. The sign-off drop is
+1.05% (7.36 mV at 29.54 mW), against 1.06% in 1.5. The saving depends on the
+traffic: a product register loads only while its operand, the clipping noise
+in the tap line, is nonzero and in the cycle after, which was 9.7% of cycles
+on the workload. A signal that clips far more often draws more, up to about
+1.5's power when every operand is nonzero.
+
+A compute reset (``rst_n``) must follow every scan shift before functional
+use, as for every release: in 1.6 a product register that the shift left
+with a value keeps it until its operand is next nonzero, which a reset
+clears. 1.6 is its own tape-out base with 82 spare clusters by 1.5's recipe
+(two more where 1.5's grid left a gap in this placement), and its metal
+fixes take the one sequence of metal revisions over all parts. Its scan
+chains are its own, so 1.5's scan patterns do not apply to it.
+
+The views of release 1.6 (``make compact-lp-handoff``) have 1.0's names and
+lie in ``build/compact_lp/spare/views``, with the GDS in
+``build/compact_lp/spare/final/belluno_cfr.gds`` and the netlist in
+``build/compact_lp/spare/final/belluno_cfr.v``.
+
 Hand-off views
 --------------
 

@@ -805,3 +805,201 @@ the block. The table is copied unchanged from ``make compact-checks``.
      - 87.3
      - ``u_iter2.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
      - ``u_iter2.u_subtract.sub3_data_q[20]$_DFF_P_/D``
+
+Release 1.6, the compact derivative at lower power
+--------------------------------------------------
+
+Release 1.6 is laid out again from a synthesis of 1.4's RTL with the product
+registers of the filter banks behind clock gates, in 1.5's outline. The
+table below is written from its routed design with spares in run L3 (code of
+0566249). The least slack by the flow's timer is iteration 2's clipper stage
+13 at +25.1 ps, followed by iteration 2's accumulate stage (+28.3 ps) and
+iteration 1's gain products (+29.2 ps); the subtractor's carrier sum, 1.5's
+worst, keeps +34.4 ps. The sign-off command reads +30.4 ps on the same layout,
+on iteration 2's clipper stage 12 to 13. The multiply stage, whose registers
+now sit behind the gates, keeps 155.6 ps or more. The table is copied
+unchanged from ``make compact-lp-checks``.
+
+.. list-table:: Worst setup slack into each pipeline stage at SS, in ps, on build/compact_lp/spare/final/belluno_cfr.odb with extracted wires (belluno_cfr.spef) and propagated clocks
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Iteration 1
+     - Iteration 2
+     - Worst path from
+     - To
+   * - Clipper 1, fold
+     - 94
+     - 173.1
+     - 243.5
+     - ``out_valid_q$_SDFF_PP0_/QN``
+     - ``u_iter1.u_clipper.s01_x_q[16]$_SDFF_PP0_/D``
+   * - Clipper 2, vectoring
+     - 94
+     - 48.9
+     - 44.2
+     - ``u_iter2.u_clipper.s01_x_q[2]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_clipper.s02_x_q[18]$_DFF_P_/D``
+   * - Clipper 3, vectoring
+     - 97
+     - 35.6
+     - 37.9
+     - ``u_iter1.u_clipper.s02_y_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s03_y_q[18]$_DFF_P_/D``
+   * - Clipper 4, vectoring
+     - 101
+     - 40.0
+     - 37.5
+     - ``u_iter2.u_clipper.s03_x_q[7]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s04_x_q[14]$_DFF_P_/D``
+   * - Clipper 5, vectoring
+     - 104
+     - 46.2
+     - 38.7
+     - ``u_iter2.u_clipper.s04_x_q[7]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s05_x_q[16]$_DFF_P_/D``
+   * - Clipper 6, vectoring
+     - 108
+     - 34.7
+     - 36.8
+     - ``u_iter1.u_clipper.s05_x_q[8]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s06_x_q[14]$_DFF_P_/D``
+   * - Clipper 7, vectoring
+     - 112
+     - 42.4
+     - 42.6
+     - ``u_iter1.u_clipper.s06_y_q[10]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s07_y_q[15]$_DFF_P_/D``
+   * - Clipper 8, vectoring
+     - 115
+     - 45.8
+     - 42.5
+     - ``u_iter2.u_clipper.s07_y_q[19]$_DFF_P__clone1/QN``
+     - ``u_iter2.u_clipper.s08_x_q[14]$_DFF_P_/D``
+   * - Clipper 9, vectoring
+     - 78
+     - 60.0
+     - 50.7
+     - ``u_iter2.u_clipper.s08_y_q[19]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s09_x_q[19]$_DFF_P_/D``
+   * - Clipper 10, compare and excess
+     - 83
+     - 84.0
+     - 155.2
+     - ``u_settings_cdc.kt1_q[0]$_SDFF_PP1_/QN``
+     - ``u_iter1.u_clipper.s10_excess_q[7]$_DFF_P_/D``
+   * - Clipper 11, rotation
+     - 122
+     - 31.9
+     - 45.7
+     - ``u_iter1.u_clipper.s10_excess_q[1]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s11_y_q[19]$_DFF_P_/D``
+   * - Clipper 12, rotation
+     - 117
+     - 43.0
+     - 40.3
+     - ``u_iter2.u_clipper.s11_y_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s12_x_q[19]$_DFF_P_/D``
+   * - Clipper 13, rotation
+     - 112
+     - 41.1
+     - 25.1
+     - ``u_iter2.u_clipper.s12_x_q[7]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s13_x_q[19]$_DFF_P_/D``
+   * - Clipper 14, rotation
+     - 106
+     - 32.4
+     - 55.7
+     - ``u_iter1.u_clipper.s13_x_q[7]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s14_x_q[15]$_DFF_P_/D``
+   * - Clipper 15, rotation
+     - 102
+     - 39.9
+     - 34.1
+     - ``u_iter2.u_clipper.s14_x_q[0]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s15_y_q[16]$_DFF_P_/D``
+   * - Clipper 16, rotation
+     - 97
+     - 32.5
+     - 40.0
+     - ``u_iter1.u_clipper.s15_x_q[10]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s16_x_q[16]$_DFF_P_/D``
+   * - Clipper 17, rotation
+     - 92
+     - 40.6
+     - 38.3
+     - ``u_iter2.u_clipper.s16_y_q[12]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s17_y_q[18]$_DFF_P_/D``
+   * - Clipper 18, rotation
+     - 86
+     - 54.7
+     - 48.3
+     - ``u_iter2.u_clipper.s17_y_q[15]$_DFF_P_/QN``
+     - ``u_iter2.u_clipper.s18_y_q[19]$_DFF_P_/D``
+   * - Clipper 19, gain products
+     - 152
+     - 29.2
+     - 40.4
+     - ``u_iter1.u_clipper.s18_x_q[2]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s19_prod_i_q[35]$_DFF_P_/D``
+   * - Clipper 20, rounding and unfold
+     - 50
+     - 192.0
+     - 214.2
+     - ``u_iter1.u_clipper.s19_prod_i_q[24]$_DFF_P_/QN``
+     - ``u_iter1.u_clipper.s20_noise_i_q[11]$_SDFF_PP0_/D``
+   * - Pre-add
+     - 416
+     - 66.3
+     - 55.9
+     - ``u_iter2.u_tap_line.bcast_phase_q[2]$_SDFF_PP0_/QN``
+     - ``u_iter2.u_tap_line.bcast_preadd_diff_i_q[0][11]$_DFF_P__clone1/D``
+   * - Coefficient register
+     - 512
+     - 568.7
+     - 570.3
+     - ``u_iter1.u_bank0.u_ram.u_macro/rdata_out[46]``
+     - ``u_iter1.u_bank0.bcast_coef_q[46]$_DFF_P__clone1/D``
+   * - Multiply
+     - 1856
+     - 155.6
+     - 164.7
+     - ``u_iter1.u_bank1.bcast_coef_q[62]$_DFF_P_/QN``
+     - ``u_iter1.u_bank1.mac[1].mult_b_diff_q_q[15]$_DFF_P_/D``
+   * - Accumulate
+     - 544
+     - 33.2
+     - 28.3
+     - ``u_iter2.u_bank1.mac[1].mult_a_sum_q_q[5]$_DFF_P_/QN``
+     - ``u_iter2.u_bank1.acc_q_q[1][32]$_DFF_P_/D``
+   * - MAC sum
+     - 272
+     - 50.2
+     - 36.8
+     - ``u_iter2.u_bank1.acc_q_q[0][0]$_DFF_P_/QN``
+     - ``u_iter2.u_bank1.sum_q_q[33]$_DFF_P_/D``
+   * - Filter output
+     - 272
+     - 697.6
+     - 696.4
+     - ``u_iter2.u_bank0.sum_i_q[11]$_DFF_P_/QN``
+     - ``u_iter2.u_bank0.out_i_q[11]$_DFF_P_/D``
+   * - Subtractor 1, carrier sum
+     - 208
+     - 34.4
+     - 41.5
+     - ``u_iter1.u_bank1.out_q_q[0]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub1_sum_q_q[33]$_DFF_P_/D``
+   * - Subtractor 2, rounding
+     - 168
+     - 137.6
+     - 139.1
+     - ``u_iter1.u_subtract.sub1_sum_i_q[9]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub2_round_i_q[24]$_DFF_P_/D``
+   * - Subtractor 3, subtraction and saturation
+     - 69
+     - 60.9
+     - 80.1
+     - ``u_iter1.u_subtract.sub2_data_q[16]$_DFF_P_/QN``
+     - ``u_iter1.u_subtract.sub3_data_q[16]$_DFF_P_/D``

@@ -373,6 +373,43 @@ clusters that gave the fix removed, at a reach of 23 um. The scan links of
 the register copies are judged by the floorplan and scan check, which
 caught a broken chain in run D2, and by the scan shift simulation.
 
+Release 1.6
+-----------
+
+Release 1.6 changes one module, the filter bank, with clock gates on its
+product registers (``compact_lp/rtl.patch`` on 1.4's patched copy). Its
+sign-off configuration takes its own design file with the 1.6 RTL and 1.4's
+patched testbench, so the sign-off command runs 1.4's ten runs on the 1.6
+RTL, with the eight assertions of each MAC live, and on 1.6's
+synthesized and final netlists, and draws its mutants from the 1.6 RTL.
+
+The 1.6 RTL is not proved against the 1.4 RTL: the next-state functions of a
+gated and an ungated register differ wherever the gate holds, and a
+sequential comparison of the whole design gave no answer in 900 s. What
+stands in is the pair of assertions on each product register (in the first
+held cycle after a load the register holds the product that it would load,
+and the product does not change while the gate holds), judged in every cycle
+of every run out of reset and scan, and a unit test of the filter bank
+(``tb/cfr_filter_bank_gate_tb.sv``, ``make compact-lp-gate-test``): the
+product registers start with garbage while the operands are zero, and the
+outputs must be zero once the reset has loaded them; 4,000 cycles of lone
+operands follow, with the corners 0x1000, 0x0001 and 0x1FFF among them, and
+every gate must hold its register in at least half of them; a last scan
+shift cycle must load every product register. Eleven hand-made mutants of the
+changed lines (``tests/cases/compact_lp_mutants``, ``make
+compact-lp-mutants``) each fail the workload run, the threshold run or the
+unit test in the simulator, and the unedited copy passes all three. A review
+of the plan also ran the 1.4 and 1.6 filter banks side by side for 40,551
+cycles at each of 31, 23 and 15 taps, with resets, profile switches and
+corner operands, with no mismatch; that comparison is not part of the
+repository.
+
+1.6's netlists are proved against the 1.6 RTL as 1.5's are against the 1.4
+RTL (``make compact-lp-equiv``). Its own checks (``make compact-lp-checks``)
+are 1.5's with 1.6's starting band (62.1 to 62.5%), 1.5's bad case run on
+1.6's options, 1.5's pin order on every edge, and the spare report's slave
+rule counting the clip counters' cells with the AHB-Lite slave's.
+
 Checks of our own
 -----------------
 

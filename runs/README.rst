@@ -424,6 +424,39 @@ as do H1 and H3.
      - 0
      - 57,171, 57,657, 59,909, 58,806, 58,806, 58,687
      - 8,865, 8,935, 9,142, 9,104, 9,104, 9,108
+   * - L1
+     - first version of 0566249's patch and flow in the working build
+     - SIGNOFF FAIL: bench (the first assertions at 0 ns in Verilator),
+       coverage, goals, record; 29.641 mW
+     - +19.9 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0
+     - 50,243 synthesized
+     - 9,180.5
+   * - L2
+     - f35b7cf without the gap option, working build
+     - SIGNOFF PASS (29 checks, --record, figures replaced by L3's); our
+       spare report failed (17 cells up to 15.20 um)
+     - +30.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 58,760
+     - 9,143.8
+   * - L3
+     - 0566249 in the working build
+     - SIGNOFF PASS (29 checks, --record); every check of our own passed;
+       29.538 mW
+     - +30.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 58,788
+     - 9,147.9
 
 Records
 -------
@@ -469,3 +502,6 @@ Records
    d2-compact-scan-links-and-spare-grid
    d3-compact-signoff
    f10-release-1.5
+   l1-compact-lp-first-layout
+   l2-compact-lp-copies-to-23
+   l3-compact-lp-signoff
