@@ -333,6 +333,9 @@ every check of our own. The figures below are L3's (code of 0566249), against
    * - Cells and area by flavour (placed, with spares)
      - LVT 51,235 (8,181.7 um2), SLVT 7,452 (926.0 um2)
      - LVT 52,235 (8,342.7 um2), SLVT 6,553 (805.2 um2)
+   * - Cells by drive strength: x1, x2, x3 to x4, x5 and up
+     - 39,908, 17,120, 1,053, 606
+     - 40,396, 16,573, 1,158, 661
    * - SLVT share
      - 12.7%
      - 11.1%
@@ -368,7 +371,10 @@ every check of our own. The figures below are L3's (code of 0566249), against
 
 The clock gates saved 3.04 mW: 2.38 mW in the product registers and 0.69 mW
 in the clock network, less 0.08 mW for the gates and their enables, about
-what the plan estimated (3.1 mW). Every other kind moved by less than
+what the plan estimated (3.1 mW). The run that added them, L1, measured
+2.93 mW less than 1.5 before the register copies and spares changed; the
+copies down to 23 loads (L2) and the two gap clusters (L3) moved the power
+by less than 0.11 mW together. Every other kind moved by less than
 0.1 mW. The power is 1.46 mW under the goal of 31.0 mW, so no flavour or
 sizing lever was taken, and the setup margin is 6.0 ps above 1.5's, with
 the worst path in iteration 2's clipper; the subtractor's carrier sum, 1.5's
