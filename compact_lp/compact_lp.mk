@@ -28,7 +28,11 @@ $(LP_APPLIED): $(MREV_APPLIED) $(LP_PATCHES)
 	rm -rf $(LP_BUILD)/src.new
 	touch $@
 
-$(LP_RTL_FILES): $(LP_APPLIED) ;
+# Only the files of this make's own copy depend on the patch. A sub-make of an
+# earlier release is handed sources of another folder, whose names fall
+# outside this copy and so get no rule here: without the filter, 1.5's layout
+# waited for a 1.6 copy in its own folder, which it cannot make.
+$(filter $(LP_SRC)/%,$(LP_RTL_FILES)): $(LP_APPLIED) ;
 
 LP_BASE_FINAL := $(LP_BUILD)/final
 LP_SYNTH_DIR := $(LP_BUILD)/synth
