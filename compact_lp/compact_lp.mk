@@ -200,10 +200,13 @@ compact-lp-mutants: $(LP_APPLIED) $(LP_MUTANTS)
 
 # Equivalence: synthesis against the 1.6 RTL, the placed netlist against it
 # with scan held off, the cloned netlist against the placed one, and the final
-# netlist less its spares against the synthesis
+# netlist less its spares against the synthesis; then the 1.6 RTL against the
+# 1.4 RTL in the filter bank, the one unit that 1.6 changes, and that proof's
+# bad case
 compact-lp-equiv: compact-lp-handoff
 	$(LP_MAKE) equiv equiv-place equiv-clone
 	$(MAKE) $(LP_BUILD_SPARE)/equiv/final/passed
+	$(MAKE) compact-lp-rtl-proof compact-lp-rtl-proof-bad
 
 # Sign-off of release 1.6
 LP_SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr_compact_lp
