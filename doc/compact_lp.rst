@@ -209,15 +209,33 @@ included, keeps its ungated clock.
 Proof and tests
 ~~~~~~~~~~~~~~~
 
-The equivalence checker proves each netlist against its own RTL, but the
-1.6 RTL against the 1.4 RTL is not proved: the next-state functions of a
-gated and an ungated register differ wherever the gate holds, and a
-sequential comparison of the whole design ran 900 s without an answer. The
-change is held instead by two assertions in the filter bank for each of the
-four registers. In the first cycle in which a gate holds its register, the
-register already holds the product that it would load, and while the gate
-goes on holding, that product does not change. Both are judged in every cycle
-out of reset and scan. The
+The equivalence checker proves each netlist against its own RTL, and the
+1.6 RTL against the 1.4 RTL in the one unit that 1.6's patch changes, the
+filter bank (``make compact-lp-rtl-proof``, whose recipe first checks that no
+other RTL file differs). A gated and an ungated register have different
+next-state functions wherever the gate holds, so the proof compares the two
+units as machines, with registers free rather than paired. A sequential
+comparison of the whole design had given no answer in 900 s, and so had the
+unit with both clocks named (1,500 s), since the checker counts a reset's
+ticks only where one named clock drives every register. In the filter bank,
+``hclk`` reaches only the SRAM's write clock pin, which both units share and
+which the checker compares at the pin, so the proof names ``clk`` alone. It
+takes two steps: a synthesis of the 1.6 filter bank against the 1.6 unit from
+any state, then the 1.4 unit against that synthesis from a reset of two clock
+ticks, with ``scan_en`` held at 0 and the registers that no reset sets
+(registers without a reset, alike in both units) picked after the
+reset. Both steps passed, in 396 s at 4 threads, with the checker's
+certificate accepted. The proof says nothing of the time from power-up or
+after a scan shift to the next reset, where 1.6 differs from 1.4 by design
+(the compute reset must follow), nor of scan mode. A copy whose gate closes a
+cycle early must make it find a difference (``make
+compact-lp-rtl-proof-bad``, about a minute), and so it does. Every mutant of
+the changed lines went through the proof as well (run N1).
+
+The assertions stay. In the first cycle in which a gate holds its register,
+the register already holds the product that it would load, and while the
+gate goes on holding, that product does not change. Both are judged in every
+cycle out of reset and scan, for each of the four registers, and the
 1.4 testbench runs every test on the 1.6 RTL with the assertions live. A unit
 test of the filter bank starts the product registers with garbage and zero
 operands, and the outputs must be zero after the reset. It then drives lone

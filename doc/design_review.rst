@@ -790,7 +790,9 @@ review simulated the 1.4 and 1.6 filter banks side by side (40,551 cycles at
 each of TAPS 31, 23 and 15, with resets, profile switches and corner
 operands, no mismatch), measured the gates' open share on the workload,
 tried mutants, timed the enable paths on L1 and ran our own checks on it,
-and added X1 to X8.
+and added X1 to X8. X9 came from run F11, the first one-call ``make
+signoff`` with 1.6, and X10 from the open item that the review left on the
+RTL proof.
 
 .. list-table::
    :header-rows: 1
@@ -828,7 +830,8 @@ and added X1 to X8.
        again.
      - note
      - 1.6 takes no sizing or flavour lever; the gates touch only the filter
-       banks, and every netlist is proved against the 1.6 RTL.
+       banks, every netlist is proved against the 1.6 RTL, and the 1.6
+       filter bank against 1.4's after a reset.
      - ``make compact-lp-equiv``, sign-off ``equiv`` and ``rtl``
    * - X1
      - The floorplan check's start band (62.5% to 62.9%) missed 1.6's
@@ -888,3 +891,22 @@ and added X1 to X8.
      - low
      - Text corrected.
      - 
+   * - X9
+     - One ``make signoff`` call from an empty build stopped at 1.5's layout:
+       1.6's rule for its patched sources also matched the 1.4 sources that
+       1.5's sub-make is handed, and made them wait for a 1.6 copy inside
+       1.5's folder, which cannot be made there. Runs L1 to L3 had 1.5's
+       layout in their build already, and CI builds no 1.5 layout.
+     - high
+     - The rule names only files inside 1.6's own copy (7c32cf6).
+     - run F12
+   * - X10
+     - The 1.6 RTL was not proved against the 1.4 RTL; a sequential
+       comparison of the whole design gave no answer.
+     - medium
+     - The filter bank, the one unit that 1.6 changes, is proved against
+       1.4's from a reset with scan held off, after a check that no other
+       RTL file differs. Left out: power-up or a scan shift to the next
+       reset, and scan mode, left to the assertions and the unit test.
+     - ``make compact-lp-rtl-proof``, ``make compact-lp-rtl-proof-bad``,
+       run N1, CI

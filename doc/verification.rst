@@ -383,10 +383,18 @@ patched testbench, so the sign-off command runs 1.4's ten runs on the 1.6
 RTL, with the eight assertions of each MAC live, and on 1.6's
 synthesized and final netlists, and draws its mutants from the 1.6 RTL.
 
-The 1.6 RTL is not proved against the 1.4 RTL: the next-state functions of a
-gated and an ungated register differ wherever the gate holds, and a
-sequential comparison of the whole design gave no answer in 900 s. What
-stands in is the pair of assertions on each product register (in the first
+The 1.6 RTL is proved against the 1.4 RTL in the one unit that it changes,
+the filter bank (``make compact-lp-rtl-proof``; its recipe first checks that
+no other RTL file differs). The units are compared as machines, registers
+free, from a reset of two clock ticks with scan held off: a synthesis of the
+1.6 unit against the 1.6 unit from any state, then the 1.4 unit against that
+synthesis (document Release 1.6: the compact derivative at lower power,
+section Proof and tests). It leaves out the time from power-up or a scan
+shift to the next reset, and scan mode. Its bad case, a copy whose gate
+closes a cycle early, must end with a difference found (``make
+compact-lp-rtl-proof-bad``), and run N1 took every hand-made mutant of the
+changed lines through it. Beside the proof stand the pair of assertions on
+each product register (in the first
 held cycle after a load the register holds the product that it would load,
 and the product does not change while the gate holds), judged in every cycle
 of every run out of reset and scan, and a unit test of the filter bank

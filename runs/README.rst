@@ -457,6 +457,31 @@ as do H1 and H3.
      - 0
      - 58,788
      - 9,147.9
+   * - F11
+     - 86bdef3, then 7c32cf6, clean checkouts and empty builds
+     - first call: 1.0 to 1.4 laid out, then stopped at 1.5's layout by a
+       make rule of 1.6 (review case X9); second call: all seven layouts, 1.0
+       to 1.5 F10's DEFs and 1.6 L3's, SIGNOFF PASS for 1.0 and 1.2, then
+       stopped to add the RTL proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - N1
+     - 4d9fb1e: 1.6's filter bank against 1.4's, and the 11 mutants of the
+       changed lines through the same proof
+     - equivalent from a reset with scan off (396 s at 4 threads); a
+       difference found in 9 mutants, the other 2 equal to 1.4 with scan off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -505,3 +530,5 @@ Records
    l1-compact-lp-first-layout
    l2-compact-lp-copies-to-23
    l3-compact-lp-signoff
+   f11-first-call-with-1.6
+   n1-compact-lp-rtl-proof
