@@ -400,6 +400,12 @@ worst, is not among the 15 worst paths of the sign-off report. The gated branche
 widen the skew of ``clk`` from 20.5 to 32.9 ps; the port registers stay
 within 14.4 ps of the mean, under the 30 ps that sign-off allows.
 
+Run F12, one ``make signoff`` call on a clean checkout of defb468 with an
+empty build, rebuilt 1.6's final DEF byte for byte equal to L3's, with 1.0
+to 1.5 equal to run F10's, and signed off all seven releases with L3's
+figures for 1.6; by then the 1.6 filter bank was also proved against 1.4's
+(section Proof and tests).
+
 The breakdown of 1.6 by unit, kind and register bank is
 :doc:`power_compact_lp` (``make compact-lp-power-breakdown`` on run L3's
 sign-off folder).

@@ -471,7 +471,8 @@ registers, latency (314 cycles), rate and port budgets are 1.4's and 1.5's
 bit for bit (``CONFIG`` reads 0x0000011F). The top's floorplan, constraints,
 software and testbench stay as they are for 1.5. The figures of this section
 come from run L3 at the code of 0566249 (document Release 1.6: the compact
-derivative at lower power).
+derivative at lower power); run F12, one ``make signoff`` call at defb468,
+rebuilt the same final DEF and repeated them.
 
 Inside, the filter banks' product registers sit behind clock gates, so the
 block draws less on the workload:

@@ -482,6 +482,17 @@ as do H1 and H3.
      - 
      - 
      - 
+   * - F12
+     - defb468, clean checkout and empty build
+     - releases 1.0 to 1.6 in one call, SIGNOFF PASS for all seven, record
+       checks passed; 1.0 to 1.5 F10's DEFs, 1.6 L3's; 29.538 mW for 1.6
+     - +30.4 (1.6)
+     - 0
+     - +11.7 (1.6)
+     - 0
+     - 0
+     - 58,788 (1.6)
+     - 9,147.9 (1.6)
 
 Records
 -------
@@ -532,3 +543,4 @@ Records
    l3-compact-lp-signoff
    f11-first-call-with-1.6
    n1-compact-lp-rtl-proof
+   f12-release-1.6
