@@ -42,9 +42,9 @@ compact-lp-rtl-proof-bad: $(LP_APPLIED) $(MREV_APPLIED) $(LP_MUTANTS)
 		$(LP_RTL_PROOF_BAD_DIR)/rtl/cfr_filter_bank.sv
 	! cmp -s $(LP_SRC)/rtl/cfr_filter_bank.sv $(LP_RTL_PROOF_BAD_DIR)/rtl/cfr_filter_bank.sv
 	EQUIV_WALL=$(EQUIV_WALL) tools/equiv_unit.sh cfr_filter_bank $(MREV_SRC)/rtl $(LP_RTL_PROOF_BAD_DIR)/rtl \
-		$(LP_RTL_PROOF_BAD_DIR)/work > $(LP_RTL_PROOF_BAD_DIR).log 2>&1; code=$$?; \
+		$(LP_RTL_PROOF_BAD_DIR)/proof > $(LP_RTL_PROOF_BAD_DIR).log 2>&1; code=$$?; \
 	[ $$code = 1 ] || { echo "compact-lp-rtl-proof-bad: exit $$code, not 1 (a difference found)"; exit 1; }
 	grep -q "^equiv_unit.sh: step rtl" $(LP_RTL_PROOF_BAD_DIR).log
-	grep "Verdict" $(LP_RTL_PROOF_BAD_DIR)/work/step_rtl/eqcheck.log | tail -n 1 | tee $(LP_RTL_PROOF_BAD_DIR).verdict
+	grep "Verdict" $(LP_RTL_PROOF_BAD_DIR)/proof/step_rtl/eqcheck.log | tail -n 1 | tee $(LP_RTL_PROOF_BAD_DIR).verdict
 	grep -q "(exit 1)" $(LP_RTL_PROOF_BAD_DIR).verdict
 	@echo "compact-lp-rtl-proof-bad: the proof found the difference of a gate that closes a cycle early"
