@@ -215,8 +215,9 @@ filter bank (``make compact-lp-rtl-proof``, whose recipe first checks that no
 other RTL file differs). A gated and an ungated register have different
 next-state functions wherever the gate holds, so the proof compares the two
 units as machines, with registers free rather than paired. A sequential
-comparison of the whole design had given no answer in 900 s, and so had the
-unit with both clocks named (1,500 s), since the checker counts a reset's
+comparison of the whole design, tried while this plan was written, had given
+no answer (it has no run record), and so had the unit with both clocks named
+(1,500 s, run N1), since the checker counts a reset's
 ticks only where one named clock drives every register. In the filter bank,
 ``hclk`` reaches only the SRAM's write clock pin, which both units share and
 which the checker compares at the pin, so the proof names ``clk`` alone. It
@@ -224,8 +225,8 @@ takes two steps: a synthesis of the 1.6 filter bank against the 1.6 unit from
 any state, then the 1.4 unit against that synthesis from a reset of two clock
 ticks, with ``scan_en`` held at 0 and the registers that no reset sets
 (registers without a reset, alike in both units) picked after the
-reset. Both steps passed, in 396 s at 4 threads, with the checker's
-certificate accepted. The proof says nothing of the time from power-up or
+reset. Both steps passed, in 396 s at 4 threads (run N1) and in 342 s in
+run F12, with the checker's certificate accepted. The proof says nothing of the time from power-up or
 after a scan shift to the next reset, where 1.6 differs from 1.4 by design
 (the compute reset must follow), nor of scan mode. A copy whose gate closes a
 cycle early must make it find a difference (``make

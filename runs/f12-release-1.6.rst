@@ -58,8 +58,18 @@ gates, the 11 mutants of the changed lines, the four netlist proofs, and the
 proof of 1.6's filter bank against 1.4's from a reset with scan off (342 s)
 with its bad case (a difference found).
 
+The sign-off command's activity of 1.6 (``activity/activity.tcl`` in its
+folder) gives each product clock gate's output toggles against ``clk``'s,
+which is the share of cycles in which the gate is open: 14.06% to 16.05%
+for the 16 gates of iteration 1, 3.85% to 4.59% for the 16 of iteration 2,
+and 9.78% on average over all 32. The review's own simulation of the
+workload had given 9.7%. The figures were read with a few lines of Python
+from that file by hand; the lines are not in the repository.
+
 Wall time: the seven layouts took 20 minutes (final DEFs written at 14:39,
 14:40, 14:44, 14:46, 14:47, 14:52 and 14:57), the lane of 1.2, 1.5 and 1.6
 ended at 16:20 and the lane of 1.0, 1.1, 1.3 and 1.4 at 16:36. Not run in F12: ``make mrev-mutants``,
 ``make compact-power-breakdown`` and ``make compact-lp-power-breakdown``,
-which are not part of ``make signoff``.
+which are not part of ``make signoff``. CI's script ran again on a clean
+copy of d1d6f01 after F12, with an empty ``HOME``: 21 of 21 steps in
+1,066 s.

@@ -33,6 +33,14 @@ The committed script takes try 4's settings, with a first step that proves
 its synthesis of the 1.6 unit against the 1.6 RTL from any state. Run whole
 from a clean folder, both steps passed in 396 s.
 
+The first run of ``make compact-lp-rtl-proof-bad`` ended without a verdict:
+make did not hand the script its wall budget, and the script stopped on the
+unset variable with exit 1, the code that the rule takes for a difference
+found. The rule's second guard, that the log must reach the step ``rtl``,
+failed it, so the bad case did not pass on a false ground. The rule now passes the budget and also requires the
+checker's own verdict line to read exit 1; the second run found the
+difference in about a minute.
+
 Then each of the 11 hand-made mutants of the changed lines
 (``tests/cases/compact_lp_mutants/mutants.tsv``) went through the same
 script, one after another, with a wall budget of 900 s, beside run F12's
