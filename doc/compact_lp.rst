@@ -200,9 +200,9 @@ A register whose operand was zero in the last cycle loaded the zero-operand
 constant then, and with a zero operand now it would load the same constant,
 so the gate may hold it. The reset term loads the constant after power-up,
 when the operands may be zero while the register holds garbage. A scan shift
-leaves garbage in the same way, and so in every other register of the compute
-side: a compute reset must follow a scan shift before functional use, as the
-specification states (section Clocks and test). Every other
+leaves garbage in the same way, and so in every other register: both resets,
+``rst_n`` and ``hresetn``, must follow a scan shift before functional use, as
+the specification states (section Clocks and test). Every other
 register of the filter bank, the coefficient registers and the accumulators
 included, keeps its ungated clock.
 
@@ -228,7 +228,7 @@ ticks, with ``scan_en`` held at 0 and the registers that no reset sets
 reset. Both steps passed, in 396 s at 4 threads (run N1) and in 342 s in
 run F12, with the checker's certificate accepted. The proof says nothing of the time from power-up or
 after a scan shift to the next reset, where 1.6 differs from 1.4 by design
-(the compute reset must follow), nor of scan mode. A copy whose gate closes a
+(both resets must follow a shift), nor of scan mode. A copy whose gate closes a
 cycle early must make it find a difference (``make
 compact-lp-rtl-proof-bad``, about a minute), and so it does. Every mutant of
 the changed lines went through the proof as well (run N1).

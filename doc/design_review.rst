@@ -850,10 +850,10 @@ RTL proof.
        the shifted value while its operand stays zero, so the outputs
        differ from 1.5's until the operand is next nonzero.
      - medium
-     - The specification states that a compute reset must follow a scan
-       shift before functional use; every other register of the compute side
-       is left undefined by the shift as well. The reset loads every product
-       register.
+     - The specification states that both resets, ``rst_n`` and ``hresetn``,
+       must follow a scan shift before functional use; every other register
+       is left undefined by the shift as well. The compute reset loads every
+       product register.
      - Unit test (garbage in the products, reset, zero outputs); mutant
        ``load_without_reset``
    * - X4

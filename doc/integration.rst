@@ -55,7 +55,9 @@ the block through a reset synchronizer, and the block needs ``hclk`` running to
 become ready after it, because the compute side reloads its settings from the
 fabric side. ``hresetn`` must be asserted and released in step with ``hclk``,
 as AHB-Lite requires. Either reset can be applied alone, and the specification
-(section Resets) states what each does.
+(section Resets) states what each does. ``hclk`` may be stopped while the
+AHB-Lite bus is idle and ``STATUS.busy`` reads 0. A compute reset then
+completes only once ``hclk`` runs again.
 
 Power
 -----
@@ -155,7 +157,9 @@ through its test enable, so the gated registers shift. ``test_mode`` bypasses
 the reset synchronizer, so the tester drives the internal reset straight from
 ``rst_n``. The two flops of the reset synchronizer are the only ones off the
 chains. Both pins
-must be low in functional use.
+must be low in functional use. Both resets, ``rst_n`` and ``hresetn``, must
+follow a scan shift before functional use: chain 0 holds the whole ``hclk``
+domain, which only ``hresetn`` resets.
 
 Programming
 -----------
@@ -504,11 +508,11 @@ in the tap line, is nonzero and in the cycle after, which was 9.7% of cycles
 on the workload. A signal that clips far more often draws more, up to about
 1.5's power when every operand is nonzero.
 
-A compute reset (``rst_n``) must follow every scan shift before functional
-use, as for every release: in 1.6 a product register that the shift left
-with a value keeps it until its operand is next nonzero, which a reset
-clears. 1.6 is its own tape-out base with 82 spare clusters by 1.5's recipe
-(two more where 1.5's grid left a gap in this placement), and its metal
+Both resets, ``rst_n`` and ``hresetn``, must follow a scan shift before
+functional use, as for every release. In 1.6 a product register that the
+shift left with a value also keeps it until its operand is next nonzero or
+the compute reset loads it. 1.6 is its own tape-out base with 82 spare
+clusters by 1.5's recipe (two more where 1.5's grid left a gap in this placement), and its metal
 fixes take the one sequence of metal revisions over all parts. Its scan
 chains are its own, so 1.5's scan patterns do not apply to it.
 

@@ -173,7 +173,7 @@ registers are 32 bits wide, and unlisted bits read 0 and are ignored on write.
    * - 0x014
      - ``STATUS``
      - RO
-     - 0
+     - 0x1 (``busy``) after a fabric reset
      - bit 0 ``busy``, bit 1 ``ready``, bit 2 ``grid_error``; ``busy`` reads 1
        after a fabric reset until the automatic commit has been taken
    * - 0x018
@@ -220,13 +220,18 @@ defaults once ``STATUS.ready`` reads 1.
 which the fabric side sees the compute side's acknowledge, with the clips
 counted under the set that the transfer replaced. A clip is a valid sample
 whose magnitude exceeds the committed ``KT`` in the clipper's compare, and an
-empty slot is never one. Once ``busy`` reads 0 after a commit, the register
-holds exactly the clips under the set that was in use before that commit.
+empty slot is never one. Once ``busy`` reads 0 after a commit written while
+``busy`` read 0, the register holds exactly the clips under the set that was
+in use before that commit.
 
 ``busy`` is high from a commit until the compute side uses the set, ``ready``
 is high once the compute side has taken a set since its last reset, and
-``grid_error`` is the sticky flag of a dropped off-grid sample. ``ready`` and
-``grid_error`` come through two-flop synchronizers from ``clk``.
+``grid_error`` is the sticky flag of a dropped off-grid sample. ``busy`` is
+also high while the reload after a compute reset runs. ``ready`` and
+``grid_error`` come through two-flop synchronizers from ``clk``. They restart
+at 0 with a fabric reset, so a read taken in the first cycle after the reset
+returns them as 0; from the next read on they show the compute side's
+values.
 
 Coefficient space
 ~~~~~~~~~~~~~~~~~
@@ -312,8 +317,10 @@ Requests that meet
    * - coefficient write to an idle profile during traffic
      - no effect on the output
    * - commit while a transfer is in flight
-     - remembered; one further transfer starts from the staging registers once
-       the handshake is idle. ``busy`` stays high until then
+     - remembered; a further transfer starts from the staging registers once
+       the handshake is idle. Commits made before it starts merge into it, and
+       a commit made while it runs is remembered again. ``busy`` reads 0 at
+       most 32 ``hclk`` cycles after the last commit
    * - commit during the reload after a compute reset
      - the same: the reload's transfer finishes first, then the new set is sent
    * - fabric reset during a transfer
@@ -326,17 +333,18 @@ Requests that meet
      - counted under the set that its compare used. A compare in the take
        cycle uses the old set, so the sample is counted in the old set's count
    * - commit while a transfer is in flight (clip counters)
-     - each of the two transfers loads ``CLIP_COUNT`` at its acknowledge; once
-       ``busy`` reads 0 it holds the clips under the set in use between the
-       two takes
+     - each transfer loads ``CLIP_COUNT`` at its acknowledge; once ``busy``
+       reads 0 it holds the clips under the set in use between the last two
+       takes
    * - read of ``CLIP_COUNT`` while ``busy`` is high
      - the value from before or after the load, never a mix of both
    * - count reaches 65,535
      - stays at 65,535 until the take that ends its set
    * - automatic transfer after a compute reset
-     - loads 0 into ``CLIP_COUNT``, since no sample is accepted between the
-       reset and that take. Clips counted between the previous take and the
-       reset are lost
+     - loads 0 into ``CLIP_COUNT``, or, where the compute side took a transfer
+       that was running at the reset before the reload, the clips counted
+       since that take. Clips counted between the previous take and the reset
+       are lost
    * - compute reset in mid-traffic (clip counters)
      - the compute side's counts are cleared, and ``CLIP_COUNT`` keeps its
        value until the next transfer loads it. A reset between the compute
@@ -357,6 +365,7 @@ Requests that meet
    * - input valid before the compute side is ready after a reset
      - ignored, no error
    * - compute reset in mid-traffic
-     - no output valid from samples presented before the reset; samples
-       presented after ``ready`` come out after exactly ``L`` cycles and match
-       the model from a zero state
+     - an output due at the first or second ``clk`` edge after ``rst_n``
+       falls still leaves, unchanged; from the third edge no sample presented
+       before the reset leaves. Samples presented after ``ready`` come out
+       after exactly ``L`` cycles and match the model from a zero state

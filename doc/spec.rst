@@ -268,6 +268,7 @@ it in any cycle.
 ``STATUS.busy`` is high from the commit until the handshake is idle again. It
 reads 0 at most 16 ``hclk`` cycles after a commit made while idle, and a
 profile that was deselected by that commit is then idle and may be rewritten.
+``busy`` is also high while the reload after a compute reset runs.
 
 A threshold applies from the first sample that reaches the compare (clipper
 stage 10) after the set is taken. An output also carries the filtered noise of
@@ -280,9 +281,10 @@ set in the same cycle, so for up to one iteration's latency a sample can meet
 the old set in iteration 1 and the new set in iteration 2.
 
 A commit made while the handshake is busy is remembered, and a new transfer
-starts from the staging registers as they are once the handshake is idle. Many
-commits while busy give one further transfer, so ``busy`` reads 0 at most 32
-``hclk`` cycles after the last of them. Software that needs to know when
+starts from the staging registers as they are once the handshake is idle.
+Commits made before the remembered transfer starts merge into it, and a
+commit made while it runs is remembered again. ``busy`` reads 0 at most 32
+``hclk`` cycles after the last commit. Software that needs to know when
 its values are in use polls ``STATUS.busy``.
 
 The defaults are thresholds of 0xFFFF and profile 0 for both carriers. With
@@ -319,11 +321,12 @@ that the commit replaced. A read while
 ``busy`` is high returns the value from before or after the copy, never a mix
 of the two, since the copy is made on ``hclk``.
 
-A commit while busy gives two transfers, and each copies the counts at its
-acknowledge. Once ``busy`` reads 0 the register holds the clips under the set
-that was in use between the two takes. The count that the first transfer
-copied is overwritten while ``busy`` is still high, so software never sees
-it, and the clips under the set that the first commit replaced are lost. The automatic commit after a fabric
+A commit while busy gives a further transfer, and each transfer copies the
+counts at its acknowledge. Once ``busy`` reads 0 the register holds the clips
+under the set that was in use between the last two takes. The counts that
+earlier transfers copied are overwritten while ``busy`` is still high, so
+software never sees them, and the clips under the sets that they replaced
+are lost. The automatic commit after a fabric
 reset is an ordinary transfer and copies the counts in the same way.
 
 The count stops at 65,535 rather than wrapping, so a saturated value means
@@ -335,8 +338,10 @@ Resets of the counters
 
 The compute reset clears the running and held counts. No sample is accepted
 until the compute side has taken a set again (see Compute reset), so the
-transfer that ends that wait copies zero into ``CLIP_COUNT``. Clips counted
-between the last take and the reset are lost. ``CLIP_COUNT`` itself is on the
+reload after the reset loads 0 into ``CLIP_COUNT``, or, where the compute
+side took a transfer that was running at the reset before the reload, the
+clips counted since that take. Clips counted between the last take before
+the reset and the reset are lost. ``CLIP_COUNT`` itself is on the
 fabric side and keeps its value through a compute reset until that copy.
 
 A compute reset can meet a transfer in one case that has no exact outcome.
@@ -397,8 +402,9 @@ low the block otherwise works as in functional use.
 
 During the internal reset every valid bit, strobe, counter, tap line and the
 grid error are cleared, ``m_axis_tvalid`` and ``obs_out_valid`` are low, and the
-compute side's settings return to the defaults. Samples presented before the
-reset never leave the block. The compute side asks the fabric side for the
+compute side's settings return to the defaults. An output due at the first
+or second ``clk`` edge after ``rst_n`` falls still leaves, unchanged. From the
+third edge no sample presented before the reset leaves. The compute side asks the fabric side for the
 committed set with a level ``need``, which rises with the internal reset and
 reaches the fabric side through two ``hclk`` flops, so the transfer may already
 be under way when the reset ends. The
@@ -426,8 +432,10 @@ path runs from ``hresetn`` straight to an output.
 The reset returns the staging registers to the defaults and clears a
 remembered commit and the handshake's request. It leaves the committed set as
 it was, because the compute side may be taking it at that moment. The fabric
-side then commits the staging registers once by itself, at the fourth ``hclk``
-edge after the reset ends if the handshake is idle, or as soon as it is idle.
+side then commits the staging registers once by itself: with the handshake
+idle, at the fourth ``hclk`` edge after the last edge that samples
+``hresetn`` low, so staging writes taken in the first two cycles after the
+reset are part of it; otherwise as soon as the handshake is idle.
 Unless software has written the staging registers by then, the compute side
 takes the defaults within 8 ``hclk`` cycles of the reset's end when the
 handshake was idle, and within 24 when a transfer was in flight, and
@@ -445,7 +453,9 @@ pipeline. ``hclk`` (4 ns, asynchronous to ``clk``) reaches the AHB-Lite slave,
 the staging and committed registers and the SRAMs' write side. The SRAMs are
 the only path between the domains besides the settings handshake and the status
 synchronizers. In the ``shift`` mode both clocks run at 10 ns with ``scan_en``
-and ``test_mode`` high.
+and ``test_mode`` high. Both resets, ``rst_n`` and ``hresetn``, must follow
+a scan shift before functional use, since chain 0 holds the whole ``hclk``
+domain, which only ``hresetn`` resets.
 
 Registers that load once a slot (clipper stages, tap lines, delay lines,
 compute-side settings) sit behind clock gates, enabled by the strobe that
@@ -462,10 +472,8 @@ register's pre-add operand is nonzero, in the cycle after, and in reset. With
 a zero operand every row of the product is a constant that does not depend on
 the coefficient, so a register whose operand was zero in the last cycle
 already holds what it would load, and the outputs do not change in any cycle.
-A scan shift leaves every register of the compute side in no defined state,
-and a gated product register keeps what the shift left until its operand is
-next nonzero, so a compute reset (``rst_n``) must follow a scan shift before
-functional use.
+A gated product register keeps what a scan shift left until its operand is
+next nonzero, and the compute reset loads it.
 The document Release 1.6: the compact derivative at lower power gives the
 reason and the tests.
 
