@@ -101,9 +101,12 @@ handoff: gds views final_image
 # go in two lanes side by side: 1.0, 1.1, 1.3 and 1.4 in one, 1.2, 1.5 and 1.6
 # in the other, each lane's sign-off runs taking SIGNOFF_THREADS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/belluno_cfr
+# Each check of our own that judges the delivered layout reads its final
+# database. The chain table comes from the cloning stage, and the scan shift
+# through the final netlist shows that the chains still hold.
 FINAL_CHECKS = SCAN_NETLIST=$(FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(CLONE_DIR)/chains.txt \
 	SLVT_NETLIST=$(FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(FINAL_DIR)/belluno_cfr.odb \
-	CLOCK_TREE_SPEF=$(FINAL_DIR)/belluno_cfr.spef
+	CLOCK_TREE_SPEF=$(FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(FINAL_DIR)/belluno_cfr.def
 SIGNOFF_THREADS ?= 7
 
 .PHONY: signoff signoff-layouts signoff-lane-block signoff-lane-derived block-signoff
@@ -140,4 +143,5 @@ signoff-lane-derived:
 block-signoff: handoff
 	signoff run signoff/belluno_cfr.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log
 	$(MAKE) $(FINAL_CHECKS) checks check_fanout stage_table clock_tree_report equiv-clone check_views
-	$(MAKE) FLOORPLAN_CHECK_DEF=$(CLONE_DEF) FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt check_floorplan
+	$(MAKE) FLOORPLAN_CHECK_DEF=$(FINAL_DIR)/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(CLONE_DIR)/chains.txt \
+		check_floorplan

@@ -73,8 +73,8 @@ compact-handoff: compact-spares
 
 # Checks of our own on the derivative
 # Scan chains and register copies are the derivative's own; no spare joins a
-# chain. The floorplan check reads the routed database with its spares,
-# before fill.
+# chain. Every check reads the final database, with spares and fill; the
+# floorplan check leaves fill out of the placed utilization.
 COMPACT_CHECK_MAKE = $(MAKE) BUILD=$(COMPACT_BUILD_SPARE) RTL_FILES="$(MREV_RTL_FILES)" \
 	SYNTH_DIR=$(COMPACT_SYNTH_DIR) CLONE_DIR=$(COMPACT_CLONE_DIR) \
 	-o $(COMPACT_BUILD_SPARE)/eco/belluno_cfr.odb -o $(COMPACT_CLONE_DIR)/belluno_cfr.odb
@@ -83,7 +83,7 @@ COMPACT_CHECK_MAKE = $(MAKE) BUILD=$(COMPACT_BUILD_SPARE) RTL_FILES="$(MREV_RTL_
 compact-checks: compact-handoff
 	$(COMPACT_CHECK_MAKE) SCAN_NETLIST=$(COMPACT_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(COMPACT_CHAINS) \
 		SLVT_NETLIST=$(COMPACT_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(COMPACT_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(COMPACT_FINAL_DIR)/belluno_cfr.spef CLONE_DEF=$(COMPACT_FINAL_DIR)/belluno_cfr.def \
+		CLOCK_TREE_SPEF=$(COMPACT_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(COMPACT_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
 	$(MAKE) compact-check-floorplan compact-check-floorplan-bad compact-spare-report compact-spare-report-bad
 
@@ -98,8 +98,8 @@ COMPACT_FLOORPLAN_OPTIONS = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow $
 	--limits $(COMPACT_LIMITS) --start-utilization $(COMPACT_START_UTILIZATION)
 
 .PHONY: compact-check-floorplan compact-check-floorplan-bad
-compact-check-floorplan: $(COMPACT_BUILD_SPARE)/eco/belluno_cfr.def $(COMPACT_CHAINS) $(COMPACT_PIN_REFERENCE)
-	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_BUILD_SPARE)/eco/belluno_cfr.def \
+compact-check-floorplan: $(COMPACT_FINAL_DIR)/belluno_cfr.def $(COMPACT_CHAINS) $(COMPACT_PIN_REFERENCE)
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_FINAL_DIR)/belluno_cfr.def \
 		--chains $(COMPACT_CHAINS) --area $(COMPACT_SYNTH_DIR)/area.json \
 		$(COMPACT_FLOORPLAN_OPTIONS) --pin-order $(COMPACT_PIN_REFERENCE) --spares 'spare_c[0-9]+_flop_[0-9]+'
 

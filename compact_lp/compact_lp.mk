@@ -86,7 +86,7 @@ compact-lp-spares: compact-lp-layout
 compact-lp-handoff: compact-lp-spares
 	$(LP_SPARE_MAKE) spare-handoff
 
-# Checks of our own
+# Checks of our own, each on the final database
 LP_CHECK_MAKE = $(MAKE) BUILD=$(LP_BUILD_SPARE) RTL_FILES="$(LP_RTL_FILES)" \
 	SYNTH_DIR=$(LP_SYNTH_DIR) CLONE_DIR=$(LP_CLONE_DIR) \
 	-o $(LP_BUILD_SPARE)/eco/belluno_cfr.odb -o $(LP_CLONE_DIR)/belluno_cfr.odb \
@@ -96,7 +96,7 @@ LP_CHECK_MAKE = $(MAKE) BUILD=$(LP_BUILD_SPARE) RTL_FILES="$(LP_RTL_FILES)" \
 compact-lp-checks: compact-lp-handoff
 	$(LP_CHECK_MAKE) SCAN_NETLIST=$(LP_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(LP_CHAINS) \
 		SLVT_NETLIST=$(LP_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(LP_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(LP_FINAL_DIR)/belluno_cfr.spef CLONE_DEF=$(LP_FINAL_DIR)/belluno_cfr.def \
+		CLOCK_TREE_SPEF=$(LP_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(LP_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
 	$(MAKE) compact-lp-check-floorplan compact-lp-check-floorplan-bad compact-lp-spare-report compact-lp-spare-report-bad compact-lp-gate-test compact-lp-mutants
 
@@ -112,8 +112,8 @@ LP_FLOORPLAN_OPTIONS = --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow $(FLOW
 	--limits $(LP_LIMITS) --start-utilization $(LP_START_UTILIZATION)
 
 .PHONY: compact-lp-check-floorplan compact-lp-check-floorplan-bad
-compact-lp-check-floorplan: $(LP_BUILD_SPARE)/eco/belluno_cfr.def $(LP_CHAINS) $(LP_PIN_REFERENCE)
-	$(PYTHON) scripts/check_floorplan.py --def $(LP_BUILD_SPARE)/eco/belluno_cfr.def \
+compact-lp-check-floorplan: $(LP_FINAL_DIR)/belluno_cfr.def $(LP_CHAINS) $(LP_PIN_REFERENCE)
+	$(PYTHON) scripts/check_floorplan.py --def $(LP_FINAL_DIR)/belluno_cfr.def \
 		--chains $(LP_CHAINS) --area $(LP_SYNTH_DIR)/area.json $(LP_FLOORPLAN_OPTIONS) \
 		--pin-order $(LP_PIN_REFERENCE) --spares 'spare_c[0-9]+_flop_[0-9]+'
 

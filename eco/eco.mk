@@ -73,15 +73,15 @@ eco-handoff: $(ECO_FINAL_DIR)/belluno_cfr.odb
 eco-model-test: $(ECO_APPLIED)
 	cd $(ECO_SRC)/model && $(PYTHON) -m pytest -q -p no:cacheprovider
 
-# Checks of our own on the ECO layout. The floorplan check reads the routed
-# database before fill, as 1.0 reads its placed one, and takes the
+# Checks of our own on the ECO layout. Every check reads the final database.
+# The floorplan check leaves fill out of the placed utilization and takes the
 # synthesis figures of 1.0, from which the fixed outline was derived.
 eco-checks: $(ECO_FINAL_DIR)/belluno_cfr.odb $(ECO_CHAINS)
 	$(ECO_MAKE) SCAN_NETLIST=$(ECO_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(ECO_CHAINS) \
 		SLVT_NETLIST=$(ECO_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(ECO_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(ECO_FINAL_DIR)/belluno_cfr.spef CLONE_DEF=$(ECO_FINAL_DIR)/belluno_cfr.def \
+		CLOCK_TREE_SPEF=$(ECO_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(ECO_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
-	$(ECO_MAKE) FLOORPLAN_CHECK_DEF=$(ECO_BUILD)/eco/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
+	$(ECO_MAKE) FLOORPLAN_CHECK_DEF=$(ECO_FINAL_DIR)/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
 		SYNTH_DIR=$(SYNTH_DIR) check_floorplan
 
 eco-equiv: $(ECO_BUILD)/equiv/final/passed

@@ -19,10 +19,19 @@ $(CLONE_DEF) $(CLONE_NETLIST) $(CLONE_DIR)/chains.txt: $(CLONE_DIR)/belluno_cfr.
 # The limit holds for datapath registers, so the hclk side is skipped.
 # The first flop behind the reset synchronizer stays single, since copies of
 # it could take the reset's asynchronous assertion in different cycles.
-check_fanout: $(CLONE_DEF) $(CLONE_DIR)/chains.txt
-	$(PYTHON) scripts/check_fanout.py --def $(CLONE_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
-		--limit $(MAX_LOADS) --chains $(CLONE_DIR)/chains.txt --skip-clock hclk \
-		--skip-register 'rst_pipe_q[[]0[]]*' --report $(CLONE_DIR)/fanout.tsv
+# The check judges the delivered layout, so it reads the final DEF: the
+# repairs after the clock tree, after global routing and in the ECO stage
+# may swap pins and clone gates, and a cloned gate is one more load on the
+# register that drives it. The chain table gives each flop's clock.
+FANOUT_DEF ?= $(BUILD)/final/belluno_cfr.def
+FANOUT_CHAINS ?= $(CLONE_DIR)/chains.txt
+FANOUT_REPORT ?= $(BUILD)/checks/fanout.tsv
+
+check_fanout: $(FANOUT_DEF) $(FANOUT_CHAINS)
+	mkdir -p $(dir $(FANOUT_REPORT))
+	$(PYTHON) scripts/check_fanout.py --def $(FANOUT_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) \
+		--limit $(MAX_LOADS) --chains $(FANOUT_CHAINS) --skip-clock hclk \
+		--skip-register 'rst_pipe_q[[]0[]]*' --report $(FANOUT_REPORT)
 
 # The placed layout still has one copy of each broadcast register, so the check must fail there.
 check_fanout_bad: $(PLACE_DEF) $(CHAINS)

@@ -34,15 +34,15 @@ grade-route: $(ECO_APPLIED)
 grade-handoff: $(ECO_APPLIED)
 	$(GRADE_MAKE) handoff
 
-# Checks of our own on the grade's layout, as for 1.0. The floorplan check
-# takes the synthesis figures of 1.0, from which the fixed outline was
-# derived, as 1.1's does.
+# Checks of our own on the grade's layout, as for 1.0, each on the final
+# database. The floorplan check takes the synthesis figures of 1.0, from
+# which the fixed outline was derived, as 1.1's does.
 grade-checks: grade-handoff
 	$(GRADE_MAKE) SCAN_NETLIST=$(GRADE_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(GRADE_BUILD)/clone/chains.txt \
 		SLVT_NETLIST=$(GRADE_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(GRADE_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(GRADE_FINAL_DIR)/belluno_cfr.spef \
+		CLOCK_TREE_SPEF=$(GRADE_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(GRADE_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
-	$(GRADE_MAKE) FLOORPLAN_CHECK_DEF=$(GRADE_BUILD)/clone/belluno_cfr.def \
+	$(GRADE_MAKE) FLOORPLAN_CHECK_DEF=$(GRADE_FINAL_DIR)/belluno_cfr.def \
 		FLOORPLAN_CHECK_CHAINS=$(GRADE_BUILD)/clone/chains.txt FLOORPLAN_CHECK_AREA=$(SYNTH_DIR)/area.json \
 		check_floorplan
 	$(MAKE) grade-macros

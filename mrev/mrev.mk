@@ -96,17 +96,17 @@ mrev-guard-bad: $(MREV_START_DIR)/belluno_cfr.def $(MREV_SCRIPTS)
 	@echo "mrev-guard-bad: the stage stopped on a start layout whose spare_c45_nor2_0 is already wired"
 
 # Checks of our own on the fixed layout. Scan chains and register copies are
-# 1.1's, since no used spare is a flop. The floorplan check reads the fixed
-# database before the final stage, takes the synthesis figures of 1.0, from
-# which the fixed outline was derived, and leaves the spare flops to the spare
-# report.
+# 1.1's, since no used spare is a flop. Every check reads the final
+# database. The floorplan check takes the synthesis figures of 1.0, from
+# which the fixed outline was derived, and leaves fill out of the placed
+# utilization and the spare flops to the spare report.
 .PHONY: mrev-checks mrev-macros mrev-equiv mrev-paths mrev-fix-report mrev-signoff
 mrev-checks: mrev-handoff $(ECO_CHAINS)
 	$(MREV_MAKE) SCAN_NETLIST=$(MREV_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(ECO_CHAINS) \
 		SLVT_NETLIST=$(MREV_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(MREV_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(MREV_FINAL_DIR)/belluno_cfr.spef CLONE_DEF=$(MREV_FINAL_DIR)/belluno_cfr.def \
+		CLOCK_TREE_SPEF=$(MREV_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(MREV_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
-	$(MREV_MAKE) FLOORPLAN_CHECK_DEF=$(MREV_BUILD)/eco/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
+	$(MREV_MAKE) FLOORPLAN_CHECK_DEF=$(MREV_FINAL_DIR)/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
 		SYNTH_DIR=$(SYNTH_DIR) FLOORPLAN_CHECK_SPARES='spare_c[0-9]+_flop_[0-9]+' check_floorplan
 	$(MAKE) mrev-spare-report mrev-spare-report-bad mrev-strip-bad mrev-guard-bad mrev-macros mrev-paths \
 		mrev-fix-report mrev-masks mrev-masks-bad

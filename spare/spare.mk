@@ -68,16 +68,17 @@ spare-handoff: $(SPARE_FINAL_DIR)/belluno_cfr.odb
 	$(SPARE_MAKE) handoff
 
 # Checks of our own on the spared layout. Scan chains and register copies are
-# 1.1's, since no spare joins a chain. The floorplan check reads the routed
-# database before fill, takes the synthesis figures of 1.0, from which the
-# fixed outline was derived, and leaves the spare flops to the spare report.
+# 1.1's, since no spare joins a chain. Every check reads the final database.
+# The floorplan check takes the synthesis figures of 1.0, from which the
+# fixed outline was derived, and leaves fill out of the placed utilization
+# and the spare flops to the spare report.
 .PHONY: spare-checks spare-report spare-report-bad spare-macros spare-equiv spare-signoff
 spare-checks: spare-handoff $(ECO_CHAINS)
 	$(SPARE_MAKE) SCAN_NETLIST=$(SPARE_FINAL_DIR)/belluno_cfr.v SCAN_CHAINS=$(ECO_CHAINS) \
 		SLVT_NETLIST=$(SPARE_FINAL_DIR)/belluno_cfr.v CLOCK_TREE_DB=$(SPARE_FINAL_DIR)/belluno_cfr.odb \
-		CLOCK_TREE_SPEF=$(SPARE_FINAL_DIR)/belluno_cfr.spef CLONE_DEF=$(SPARE_FINAL_DIR)/belluno_cfr.def \
+		CLOCK_TREE_SPEF=$(SPARE_FINAL_DIR)/belluno_cfr.spef FANOUT_DEF=$(SPARE_FINAL_DIR)/belluno_cfr.def \
 		checks check_fanout stage_table clock_tree_report check_views
-	$(SPARE_MAKE) FLOORPLAN_CHECK_DEF=$(SPARE_BUILD)/eco/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
+	$(SPARE_MAKE) FLOORPLAN_CHECK_DEF=$(SPARE_FINAL_DIR)/belluno_cfr.def FLOORPLAN_CHECK_CHAINS=$(ECO_CHAINS) \
 		SYNTH_DIR=$(SYNTH_DIR) FLOORPLAN_CHECK_SPARES='spare_c[0-9]+_flop_[0-9]+' check_floorplan
 	$(MAKE) spare-report spare-macros
 
