@@ -79,6 +79,7 @@ include compact_lp/compact_lp.mk
 # Tool command lines, after the stages that name their results
 include tools/tools.mk
 include tools/clip_eco.mk
+include tools/grade_1200.mk
 include tools/spare.mk
 include tools/mrev.mk
 include tools/compact.mk

@@ -1,8 +1,13 @@
-# Release 1.4: the netlist patch on 1.3's final layout, routed with every other wire held
+# A netlist patch on a final layout, routed with every other wire held: the
+# metal fix of release 1.4 on 1.3's final layout, and the load repair of the
+# 1.2 GHz grade on the grade's. START_NAME names the start layout in the
+# messages.
 
 source $::env(FLOW_DIR)/common.tcl
 set fix_dir $::env(BUILD_DIR)/fix
 file mkdir $fix_dir
+
+set start_name [expr {[info exists ::env(START_NAME)] ? $::env(START_NAME) : "release 1.3's final layout"}]
 
 read_physical_libraries
 read_def $::env(START_DEF)
@@ -27,13 +32,14 @@ if {[llength $rows] == 0} {
 }
 
 # Start database
-# Every pin must sit where 1.3 left it. A spare that is missing, or that an
-# earlier fix has already wired, means that this is not 1.3's final layout.
+# Every pin must sit where the start layout has it. A spare that is missing,
+# or that an earlier fix has already wired, means that this is not the start
+# layout.
 foreach row $rows {
     lassign $row name pin old new
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "$name is missing, so the start database is not release 1.3's final layout"
+        error "$name is missing, so the start database is not $start_name"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -42,7 +48,7 @@ foreach row $rows {
     set net [$iterm getNet]
     set current [expr {$net eq "NULL" ? "-" : [$net getName]}]
     if {$current ne $old} {
-        error "$name/$pin is on $current, not on $old, so the start database is not release 1.3's final layout"
+        error "$name/$pin is on $current, not on $old, so the start database is not $start_name"
     }
 }
 

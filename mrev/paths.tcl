@@ -1,4 +1,5 @@
-# Worst paths through the patched nets, one corner a session
+# Worst paths through the patched nets of a patch list (release 1.4's, or the
+# grade's load repair), one corner a session
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
@@ -40,10 +41,13 @@ foreach delay {max min} {
     }
 }
 
-# The patched endpoints, also on the layout before the fix
-foreach delay {max min} {
-    puts "worst $delay paths to the patched endpoints, [string toupper $corner]"
-    report_checks -path_delay $delay \
-        -to [list [get_pins {u_ahb_regs.error_first_q$_SDFF_PP0_/D}] [get_ports {hrdata[8]}]] \
-        -group_path_count 2 -endpoint_path_count 1 -format end -digits 1
+# The endpoints of release 1.4's patch, also on the layout before the fix.
+# PATH_NETS_ONLY leaves them out for another patch list.
+if {![info exists ::env(PATH_NETS_ONLY)]} {
+    foreach delay {max min} {
+        puts "worst $delay paths to the patched endpoints, [string toupper $corner]"
+        report_checks -path_delay $delay \
+            -to [list [get_pins {u_ahb_regs.error_first_q$_SDFF_PP0_/D}] [get_ports {hrdata[8]}]] \
+            -group_path_count 2 -endpoint_path_count 1 -format end -digits 1
+    }
 }

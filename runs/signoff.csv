@@ -33,6 +33,23 @@ belluno_cfr_1200,setup_slack_ns,0.030581
 belluno_cfr_1200,synth_cells,50405
 belluno_cfr_1200,timed_endpoints,42181
 belluno_cfr_1200,wire_length_um,278429
+belluno_cfr_1200_fix,bench_cycles_per_sample,8
+belluno_cfr_1200_fix,bench_latency_cycles,314
+belluno_cfr_1200_fix,bench_taps,31
+belluno_cfr_1200_fix,cell_area_um2,9141.85
+belluno_cfr_1200_fix,core_area_um2,17019.5
+belluno_cfr_1200_fix,die_area_um2,18198.8
+belluno_cfr_1200_fix,excepted_endpoints,350
+belluno_cfr_1200_fix,exceptions,16
+belluno_cfr_1200_fix,hold_slack_ns,0.011626
+belluno_cfr_1200_fix,latency_margin_cycles,6
+belluno_cfr_1200_fix,max_delays_ns,16.2495
+belluno_cfr_1200_fix,period_ns,0.833
+belluno_cfr_1200_fix,power_mw,34.9547
+belluno_cfr_1200_fix,setup_slack_ns,0.030581
+belluno_cfr_1200_fix,synth_cells,50405
+belluno_cfr_1200_fix,timed_endpoints,42181
+belluno_cfr_1200_fix,wire_length_um,278429
 belluno_cfr_compact,bench_cycles_per_sample,8
 belluno_cfr_compact,bench_latency_cycles,314
 belluno_cfr_compact,bench_taps,31

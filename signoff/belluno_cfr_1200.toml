@@ -1,12 +1,13 @@
 # Release 1.2: the 1.2 GHz speed grade of release 1.1, laid out from
-# synthesis with clk at 833 ps on the outline, macro places and pins of 1.1
+# synthesis with clk at 833 ps on the outline, macro places and pins of 1.1,
+# as delivered after its load repair
 include = "signoff/belluno_cfr_1200.limits.toml"
 design = "grade/design.json"
 
 [files]
 synth = "build/grade_1200/synth/belluno_cfr.v"
-def = "build/grade_1200/final/belluno_cfr.def"
-gds = "build/grade_1200/final/belluno_cfr.gds"
+def = "build/grade_1200/load_fix/final/belluno_cfr.def"
+gds = "build/grade_1200/load_fix/final/belluno_cfr.gds"
 
 [[mode]]
 name = "func"
