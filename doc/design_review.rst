@@ -448,6 +448,38 @@ in a copy of 1.0's final database and runs the ECO stage on it, which stops
 with "1.0 ties hrdata bits 16 17 19 20 21 23 26 27 28 29 31 low, and the
 patch was synthesized for another set" (run W1).
 
+A review of release 1.2 as delivered added K11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - K11
+     - The grade's load check read the cloning stage's DEF, not the
+       delivered one. The repairs after the clock tree, after global routing
+       and in the ECO stage may swap pins and clone gates, and in the
+       grade's final layout one register copy,
+       ``u_iter1.u_clipper.s02_y_q[19]``'s copy 1, drove 25 loads against
+       the limit of 24. 1.0's load check read the cloning stage's DEF too,
+       and every release's floorplan check read a database before the final
+       stage.
+     - medium
+     - Every check of our own that judges the delivered layout reads its
+       final database. A load repair on the grade's final layout moves one
+       load of that copy onto the original copy, which holds the same value,
+       in the metal layers alone; the copy then drives 24 loads and the
+       original 23. The repair has its own sign-off configuration, with the
+       layout before it frozen but for two nets.
+     - ``make grade-fanout`` on the delivered DEF, and ``make
+       grade-fanout-bad``, in which the same check fails on the layout
+       before the repair; sign-off of ``belluno_cfr_1200_fix.toml`` and
+       ``belluno_cfr_1200.toml`` (runs H4 and F13)
+
 The spare-cell plan of release 1.3 (:doc:`spare_cells`) was reviewed against
 the requirements and the specification by a reviewer who had no part in it
 and who did not see the layout. The review added S1 to S11. It found no

@@ -148,17 +148,23 @@ that drives its output (run M2), has about 10^16.0 years at 833 ps.
 How the grade is built
 ----------------------
 
-``make grade-handoff`` runs 1.0's stages in ``build/grade_1200`` on the
+``make grade-layout`` runs 1.0's stages in ``build/grade_1200`` on the
 patched copy of the sources, with the grade's constraints and no other
 setting changed (``flow/grade_1200.mk``). Synthesis stops unless it took
 ``clk`` at 833 ps. The floorplan script places the SRAMs and pins exactly
 where 1.1 has them, which ``make grade-macros`` and the sign-off command's
 ``frozen`` check (ports, pins, pin order and outline against 1.1's final
-DEF) confirm. ``make grade-signoff`` runs the sign-off command on
-``signoff/belluno_cfr_1200.toml``, then the checks of our own
-(``grade-checks``) and the proofs (``grade-equiv``): the synthesized netlist
-against the patched RTL, the placed netlist against it with scan held off,
-and the cloned netlist against the placed one.
+DEF) confirm. ``make grade-load-fix`` then makes the load repair (section
+Load repair) on that layout's final database, in
+``build/grade_1200/load_fix``, and ``make grade-handoff`` writes the
+delivered layout's GDS and views there. ``make grade-signoff`` runs the
+sign-off command on ``signoff/belluno_cfr_1200.toml`` and on the repair's
+own ``signoff/belluno_cfr_1200_fix.toml``, both on the delivered layout,
+then the checks of our own (``grade-checks``) and the proofs
+(``grade-equiv``): the synthesized netlist against the patched RTL, the
+placed netlist against it with scan held off, the cloned netlist against
+the placed one, and the delivered netlist against the synthesis with the
+register copies paired.
 
 Results
 -------
@@ -223,3 +229,67 @@ The paths that limit the grade are the accumulate stage of iteration 1
 rotations into clipper stages 13 and 12 of iteration 1 (+31.9 and +33.3 ps by
 the flow's timer) and iteration 1's carrier sum (+34.4 ps). The stage table
 of the grade is in Pipeline stage timing, section Release 1.2 at 833 ps.
+
+Load repair
+-----------
+
+After placement no datapath register may drive more than 24 loads. The
+cloning stage copies registers down to that limit, and keeps pin swaps and
+gate cloning out of its own repair, but the three repairs after it (after
+the clock tree, after global routing and in the ECO stage) may do both, and
+a cloned gate is one more load on the register that drives it. In the
+grade's final layout from synthesis one register copy,
+``u_iter1.u_clipper.s02_y_q[19]``'s copy 1 at (5.51, 55.89) um, drives 25
+loads: 8 of the register's value and 17 of its inverse, through an INVx2 and
+the buffers behind it. The original copy at (12.42, 56.16) um drives 22.
+
+The repair moves one inverted load, the A input of ``remap9740`` (XNOR2x1
+at (8.37, 57.24) um), from the copy's INVx2 output ``net4944`` to
+``net6016``, the INVx5 output of the original copy's tree, which carries the
+same value inverted and already reaches x = 10.04 um. The copy then drives
+24 loads and the original 23. The change is the table
+``grade/load_fix.tsv``, made by release 1.4's metal-fix stage: the stage
+stops unless the pin sits on the net that the table names, reroutes the two
+nets on M2 to M7 with every other wire held, and adds, removes, moves and
+resizes no cell. 1.0's final stage, GDS and views follow in the repair's
+folder.
+
+The figures below come from run H4 (the repair, its reports and both
+sign-off runs, with ``--record``). Its reports read both layouts; the one
+before the repair has run F12's final DEF byte for byte, and its sign-off
+figures are F12's.
+
+.. list-table:: The grade's layout before and after the load repair
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst loads on a datapath register
+     - 25 (``s02_y_q[19]`` copy 1)
+     - 24 (the same copy, and ``rst_pipe_q[1]``)
+   * - Wire of ``net4944`` and ``net6016`` (um, vias left out)
+     - 7.16 and 4.06
+     - 5.27 and 6.36
+   * - Worst setup path through ``net4944``, ``net6016``, SS (ps)
+     - +89.9, +137.6
+     - +94.5, +101.3
+   * - Worst hold path through ``net4944``, ``net6016``, FF (ps)
+     - +43.4, +94.6
+     - +41.5, +93.8
+   * - Setup and hold, func (ps)
+     - +30.6 (SS), +11.6 (FF)
+     - +30.6, +11.6
+   * - Power on the workload (mW)
+     - 34.95
+     - 34.95
+
+The path figures are the flow's timer's (``make grade-fix-paths``), the wire
+``make grade-fix-report``'s, and the rest the sign-off command's. The
+repair's own configuration (``belluno_cfr_1200_fix.toml``) freezes the
+layout before it: ports, pins, pin order, outline, placement, base layers,
+clock trees and the M8, M9, V7 and V8 layers kept 0 changes each, with 0
+cells added, removed, moved and resized and 2 nets rerouted, against goals
+of 0 and 2. The grade's configuration passed on the delivered layout as
+well, with the same figures. The delivered netlist is proved against the
+grade's synthesis with the register copies paired (``make grade-equiv``).

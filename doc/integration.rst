@@ -249,8 +249,12 @@ Release 1.2 is a speed grade of release 1.1 for ``clk`` at 1.2 GHz
 sample every 8 cycles are 1.1's, and so are its outline, SRAM places, pins
 and pin order, which the sign-off command holds against 1.1's final layout.
 It drops into the same eight slots at the top. Inside, it is laid out again
-from synthesis, so its netlist, clock tree and timing views are its own. The
-figures come from run F7.
+from synthesis, so its netlist, clock tree and timing views are its own, and
+its delivered layout adds a load repair in the metal layers, which moves one
+input pin between two copies of a register (document Release 1.2: the
+1.2 GHz speed grade, section Load repair). The figures come from run F7, on
+the layout before the repair; run H4 gave the same figures after
+it.
 
 At 833 ps the block takes 150 Msps, and the latency is 261.6 ns. The input
 stream must still keep to exactly one sample every 8 cycles of ``clk``
@@ -321,8 +325,9 @@ power feed is 1.1's: the same M9 straps, with the same rule that the parent
 grid reaches each of them at least every 26 um. The register map, the
 programming sequence and the test procedure are 1.1's.
 
-The grade's views have the names of 1.0's and lie in ``build/grade_1200/views``,
-with the GDS in ``build/grade_1200/final/belluno_cfr.gds`` (``make
+The grade's views have the names of 1.0's and lie in
+``build/grade_1200/load_fix/views``, with the GDS in
+``build/grade_1200/load_fix/final/belluno_cfr.gds`` (``make
 grade-handoff``). Their timing models and SDC carry the grade's period and
 budgets.
 

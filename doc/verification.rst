@@ -261,12 +261,25 @@ every output, clock and reset and 10,149 of 10,398 registers' next states,
 and rested 249 of 31,670 compare points, all in the clipper, on 20,000 random
 cycles.
 
-The grade's own checks run with ``make grade-checks``: those of 1.0, and
-``grade-macros``, which compares the SRAM places with 1.1's final layout and
-fails on a copy with one SRAM moved (``grade-macros-bad``). The floorplan
-check takes 1.0's synthesis figures, from which the fixed outline was
-derived. Synthesis of the grade stops unless it took ``clk`` at 833 ps; that
+The grade's own checks run with ``make grade-checks`` on the delivered
+layout, after the load repair: those of 1.0, and ``grade-macros``, which
+compares the SRAM places with 1.1's final layout and fails on a copy with
+one SRAM moved (``grade-macros-bad``). The floorplan check takes 1.0's
+synthesis figures, from which the fixed outline was derived. The load check
+reads the final DEF, and ``grade-fanout-bad`` hands it the final DEF of the
+layout before the repair, where it must fail on the register copy with 25
+loads. Synthesis of the grade stops unless it took ``clk`` at 833 ps; that
 guard was seen to fail on a synthesis with the block's constraints.
+
+The load repair moves one pin, so its netlist is proved again: the repaired
+final netlist against the grade's synthesis, with the register copies paired
+and merged as for 1.1's final netlist (``make grade-equiv``). Its own
+sign-off configuration (``belluno_cfr_1200_fix.toml``) holds the layout
+before the repair frozen in cells, placement, base layers, clock trees and
+the M8, M9, V7 and V8 layers, with no cell added, removed, moved or resized
+and at most two nets rerouted. The stage stops if a pin of its table is not
+on the net that the table names, the guard of release 1.4's metal fix,
+whose bad case (``make mrev-guard-bad``) runs the same script.
 
 Release 1.3's own checks run with ``make spare-checks``: those of 1.1 on
 the spared layout, with 1.1's chains and register copies, the SRAM places
@@ -422,7 +435,9 @@ Checks of our own
 -----------------
 
 These cover what the sign-off command does not measure. Each was seen to fail
-once on a deliberately bad input in ``tests/cases/``.
+once on a deliberately bad input, most of them in ``tests/cases/``. At
+sign-off each check that judges a layout reads the release's final database;
+CI runs the floorplan check on the placed design, the last layout it builds.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +453,15 @@ once on a deliberately bad input in ``tests/cases/``.
    * - ``check_slvt_share``
      - SLVT cells are at most 35% of the cells, fill and taps not counted.
    * - ``check_floorplan``
-     - The placed design keeps to the outline, utilization, keep-outs, pin
-       sides, macro orientation, scan chains and routing layers.
+     - The layout keeps to the outline, utilization (fill left out),
+       keep-outs, pin sides, macro orientation, scan chains and routing
+       layers.
+   * - ``check_fanout``
+     - No datapath register drives more than 24 loads, counted through
+       buffers and inverters; the ``hclk`` side and the reset pipeline's
+       first flop are left out. It fails on the placed layout before the
+       register copies (``check_fanout_bad``) and on the grade's final layout
+       before its load repair (``grade-fanout-bad``).
    * - ``clock_tree_report``
      - Insertion delay and skew of each clock at SS and FF. A report only.
    * - ``grade-macros``

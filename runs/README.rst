@@ -252,6 +252,17 @@ as do H1 and H3.
      - 0
      - 59,909
      - 9,142
+   * - H4
+     - c18fb7b, on a working build with run F12's DEFs
+     - the grade's load repair, SIGNOFF PASS for the grade and the repair
+       with ``--record``
+     - +30.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 59,909
+     - 9,142
    * - W1
      - a61223f, on F6's 1.0 database
      - ECO stage on a bad start database, stopped at its guard as it should
@@ -493,6 +504,18 @@ as do H1 and H3.
      - 0
      - 58,788 (1.6)
      - 9,147.9 (1.6)
+   * - F13
+     - c18fb7b, clean checkout and empty build
+     - releases 1.0 to 1.6 and the grade's load repair in one call, SIGNOFF
+       PASS for all eight configurations, record checks passed; F12's DEFs,
+       the repaired grade H4's; every check of our own on final databases
+     - +30.6 (1.2)
+     - 0
+     - +11.6 (1.2)
+     - 0
+     - 0
+     - 59,909 (1.2)
+     - 9,141.8 (1.2)
 
 Records
 -------
@@ -544,3 +567,5 @@ Records
    f11-first-call-with-1.6
    n1-compact-lp-rtl-proof
    f12-release-1.6
+   h4-grade-load-repair
+   f13-release-1.2-load-repair

@@ -63,7 +63,10 @@ carrier sum (+34.4 ps).
 The checks of our own passed on all three layouts: the scan shift through
 all 8 chains (three times), the four-state reset check at 0.889 ns (1.0,
 1.1) and 0.833 ns (1.2), SLVT 13.4%, 13.3% and 15.1%, every datapath register
-at most 24 loads (9,921, 9,987 and 9,989 registers), the floorplan and scan
+at most 24 loads (9,921, 9,987 and 9,989 registers; 1.0's and the
+grade's read on the cloning stage's DEF, as the check then did, and run H4
+found one copy of the grade at 25 loads in its final DEF and repaired it),
+the floorplan and scan
 check, the views read-back, the grade's SRAM places against 1.1's, and the
 proofs of the cloned netlists (19 s, 19 s and 27 s). The rtl check of 1.0
 and 1.1 rests 237 of 31,370 and 224 of 31,664 points on random cycles, as in

@@ -80,7 +80,9 @@ The sign-off command passed all four, each against its record:
 The checks of our own passed on all four layouts: the scan shift through all
 8 chains, the four-state reset check (at 0.833 ns for the grade), SLVT
 13.4%, 13.3%, 15.1% and 13.4%, every datapath register at most 24 loads
-(9,921, 9,987, 9,989 and 10,155 registers, the last with the 168 spare flops
+(9,921, 9,987, 9,989 and 10,155 registers, 1.0's and the grade's read on
+the cloning stage's DEF, where run H4 later found one copy of the grade at
+25 loads in its final DEF; the last with the 168 spare flops
 that drive nothing), the floorplan and scan check, the views read-back, the
 grade's and the spares' SRAM places against 1.1's, and the proofs of the
 cloned netlists (26 s, 24 s, 25 s, and 28 s for 1.3's netlist less its

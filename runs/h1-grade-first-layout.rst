@@ -67,7 +67,8 @@ written by a run with ``--record`` (run H3).
 
 Of the checks of our own, the scan shift through all 8 chains, the
 four-state reset check (then still at 889 ps), SLVT 15.7%, 9,993 registers
-at most 24 loads and the views read-back passed. The floorplan and scan check
+at most 24 loads (read on the cloning stage's DEF) and the views read-back
+passed. The floorplan and scan check
 failed on the starting utilization, 54.47% by the grade's own synthesis
 against the sizing window of 53.8 to 54.2%. The outline is 1.1's by
 definition and was sized from 1.0's synthesis, so the grade's check takes

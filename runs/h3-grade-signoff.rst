@@ -55,7 +55,9 @@ The sign-off command gave SIGNOFF PASS with 29 checks passed in both modes
 Every check of our own passed (``make -k grade-checks grade-equiv
 grade-macros-bad``): the scan shift through all 8 chains (182 flops, then
 1,426 to 1,427), the four-state reset check at 0.833 ns (442 cycles), SLVT
-15.1%, 9,989 registers at most 24 loads, the floorplan and scan check
+15.1%, 9,989 registers at most 24 loads (read on the cloning stage's DEF;
+run H4 found one copy at 25 loads in the final DEF and repaired it), the
+floorplan and scan check
 (53.97% by 1.0's synthesis, 57.8% placed), the SRAM places equal to 1.1's,
 the views read-back, and the proofs of the synthesized netlist against the
 patched RTL, the placed netlist against it, and the cloned netlist against
