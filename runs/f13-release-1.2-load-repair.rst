@@ -81,3 +81,7 @@ their bad cases, 1.4's mask list (M2 to M7 and V1 to V6) and its bad case,
 1.6's gate test and mutants, the netlist proofs (the grade's repaired
 netlist against its synthesis in 12 s), and the proof of 1.6's filter bank
 against 1.4's (326 s) with its bad case (a difference found).
+
+CI's script passed 22 of 22 steps again on a clean copy of fce1920, which
+adds the documents and these run records to c18fb7b, with an empty HOME
+(03:12:04 to 03:28:03, 959 s).

@@ -37,7 +37,14 @@ Repaired final DEF ``444d5671cfc0...``.
    u_iter1.u_clipper.s02_y_q[19]$_DFF_P__clone1   24 loads (8 direct, 16 inverted)
 
 ``make grade-fanout-bad`` gave the check the final DEF from before the
-repair and saw the two FAIL lines above. ``make grade-fix-paths`` and
+repair and saw the two FAIL lines above. Its first version set the grade's
+final folder on the command line, which reached the sub-make's own rule for
+that folder and stopped it with "No rule to make target" before the check
+ran (exit 2, no verdict); the bad case now passes only the DEF to the check.
+A synthetic bad case, a copy of the final DEF with one register copy's loads
+moved onto another (48 loads, FAIL as expected on 1.0's final DEF), was
+tried first and dropped for the real layout before the repair, which needs
+no script of its own. ``make grade-fix-paths`` and
 ``make grade-fix-report`` read both layouts:
 
 .. code-block:: text
@@ -81,3 +88,13 @@ read back, loads as above, floorplan (60.8%), SRAM places, and the proofs,
 the repaired final netlist against the grade's synthesis in 11 s (622
 copies of 510 registers paired). The clock tree report equals F7's (``clk``
 192.6 ps at SS, skew 22.5 ps).
+
+In the same build the checks of the other releases ran with the final DEF:
+``make eco-checks spare-checks mrev-checks compact-checks compact-lp-checks
+THREADS=1`` passed one after another (1.4's stage guard bad case included,
+with the script's new start-layout variable at its default), and 1.0's
+checks (``checks check_fanout stage_table clock_tree_report equiv-clone
+check_views`` with the final netlist and DEF) passed, with the loads and
+placed utilization given above. The picture of the repaired layout
+(``build/grade_1200/load_fix/final/layout.png``) equals
+``doc/layout_1200.png`` byte for byte.
